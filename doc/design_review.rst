@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work by working concrete cases through it: ordinary traffic, limits and
+errors, the timing and area budgets, and the plan as a whole. Each row gives the failing case as found, the fix that the
+plan now carries and the test or run in this repository that covers it. Rows R1 to R11 come from the first review of the
+plan, rows C1 to C6 from a second one. Bench runs are named as ``bench:run`` (``slice`` is the bench of ``bf_slice``,
+``top`` that of ``figeac_bf``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After reset a silent bin keeps a zero speech covariance. The power iteration returns zero, zero weights are
+       stored and the warm start keeps the bin silent for ever. Digital silence does the same through a zero BAN
+       denominator.
+     - high
+     - A zero warm start or iterate is replaced by the unit vector on microphone 0, ``u_weights`` never receives a
+       zero vector, and the BAN gain is 1 where its denominator is zero (flags ``ZERO_VECTOR`` and ``GAIN_UNIT``).
+       The algorithm never takes the reciprocal of zero.
+     - ``slice:silent_start``, ``slice:all_zero``
+   * - R2
+     - Masks paired with frames only by counting first markers mispair for ever after a core reset in mid-frame, and a
+       mask stream that restarts mid-frame stalls the block.
+     - high
+     - Frame numbers modulo 4 on both inputs, pairing by number, input dropped until the next bin 0 after a reset or
+       framing error, broken frames dropped whole, sticky status bits.
+     - ``top:lags``, ``top:resets``, ``top:framing``
+   * - R3
+     - A reset of one domain alone split the configuration between the core and the APB readback.
+     - medium
+     - Continuous configuration copy, holding register without reset, traffic held after ``rst_n`` until a full copy
+       has landed.
+     - ``top:resets``
+   * - R4
+     - Full-scale input gives an off-diagonal value of 2^31 and the covariance wraps negative.
+     - low
+     - The per-bin block exponent keeps every stored value and every update term below 2^30 in magnitude, so no
+       value can leave the 32-bit range.
+     - ``slice:full_scale``
+   * - R5
+     - BAN raises weights well above 1, which a unit-range 16-bit weight would saturate.
+     - medium
+     - Weights leave the slice as mantissas with one exponent per bin, applied in ``beam``. The mantissas cannot
+       saturate by construction (plan, "Blind analytic normalization").
+     - ``slice:diffuse_point``, model test against floating-point GEV with BAN
+   * - R6
+     - With masks one hop late, one output shift sampled per frame scales part of frame n with frame n+1's value, and
+       the headers were three bits short.
+     - medium
+     - Configuration registers per frame (now four, see C3), headers of four beats.
+     - ``top:config_per_frame``
+   * - R7
+     - The row channel had to carry 16-bit links, reset and scan of three slices in 40 um.
+     - high
+     - 8-bit links, slice scan brought up the channels between the south-row slices.
+     - top global route (to be run)
+   * - R8
+     - 146 pins on 62 um of the south edge.
+     - medium
+     - 100 um corridor, mask and APB at its mouth, reset and top test pins on the west edge, slice scan pins at the
+       channel mouths.
+     - top floorplan pin report (to be run)
+   * - R9
+     - The slice was sized without scan, tree and repair growth.
+     - medium
+     - Slice 1,950 x 1,650 um, final outline fixed at RTL freeze from the measured area.
+     - slice utilization at placement, after the tree and after routing
+   * - R10
+     - Slice scan pins wired straight to top ports put a slice clock pin on a top port path.
+     - high
+     - One top retiming flop at each end of every slice chain.
+     - ``signoff run`` of ``figeac_bf``, mode ``shift`` (to be run)
+   * - R11
+     - Channel, corridor and strip rows had no path to the TopMetal2 straps.
+     - medium
+     - The top's standard-cell grid reaches into every channel, the corridor and the strip.
+     - top flow through placement, ``check_power_grid``
+   * - C1
+     - Both buffers full under beam back-pressure, frame 2's masks arrive before its STFT frame. Dropping them as
+       unmatched leaves frame 2 without masks and the block hangs.
+     - high
+     - ``mask_ready`` is held on a mask frame's bin 0 while no STFT frame has been accepted since reset or the mask
+       frame is one ahead of the newest STFT frame. Only older or unmatched numbers are dropped.
+     - ``top:pairing``
+   * - C2
+     - A broken or missing mask frame left its STFT frame in the buffer for ever and stopped the block.
+     - high
+     - The STFT frame whose mask frame is broken, or whose masks were skipped by a newer mask frame, is discarded and its
+       slots freed (``STFT_DISCARDED``).
+     - ``top:framing``, ``top:pairing``
+   * - C3
+     - Bin 0 of frame n+2 overwrote the parity configuration register that frame n was still using.
+     - medium
+     - Four configuration registers indexed by the frame number.
+     - ``top:config_per_frame``
+   * - C4
+     - The first frame after ``rst_n`` sampled its configuration before the first copy from APB had landed.
+     - medium
+     - ``stft_ready`` and ``mask_ready`` stay low after ``rst_n`` until a complete copy has landed.
+     - ``top:resets``
+   * - C5
+     - Bins were dispatched before their frame was known to be good, so a broken frame could not be dropped whole.
+     - medium
+     - Only complete frames are dispatched.
+     - ``top:framing``
+   * - C6
+     - With a fixed covariance scale, a weak bin's update rounds to zero and the bin never leaves zero.
+     - medium
+     - Each matrix carries a block exponent in the spare sign bits of its diagonal words, chosen at every update to keep
+       fraction bits.
+     - ``slice:weak_bin``
