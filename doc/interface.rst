@@ -110,9 +110,10 @@ and bins itself. A beat with ``stft_first`` = 1 starts a new frame at bin 0. A f
 * a beat with ``stft_first`` = 0 where the count expects bin 0 beat 0 (a frame longer than 256 bins).
 
 On a framing error the frame being received is broken. It is dropped whole: none of its bins is dispatched and no beam
-output is produced for it. Status bit ``STFT_FRAMING`` is set. The slots it occupied are freed. If the error was an early
-``stft_first``, that beat starts the next frame normally. In the second case the input drops beats until the next beat
-with ``stft_first`` = 1. After ``rst_n`` the input also drops beats until the first ``stft_first``. Dropped beats are
+output is produced for it. Status bit ``STFT_FRAMING`` is set. The slots it occupied are freed before the beat that broke
+it is written anywhere. If the error was an early ``stft_first``, that beat starts the next frame normally. In the second
+case the frame before it was complete and is kept, and the input drops beats until the next beat with ``stft_first`` = 1.
+A broken frame still counts as the newest STFT frame for the pairing rule below. After ``rst_n`` the input also drops beats until the first ``stft_first``. Dropped beats are
 accepted (``stft_ready`` is 1 for them) as long as the input is not held back by the rules below.
 
 Mask input
@@ -146,8 +147,8 @@ Mask input
      - 2
      - Frame number modulo 4, constant over a frame
 
-A mask frame is 256 beats, one per bin, in bin order. Framing errors are detected as for STFT frames. A broken mask frame
-sets ``MASK_FRAMING``. Masks may arrive up to one hop after the STFT frame of the same number and may arrive before it.
+A mask frame is 256 beats, one per bin, in bin order. Framing errors are detected as for STFT frames, on dropped mask
+frames too. A broken mask frame sets ``MASK_FRAMING``. Masks may arrive up to one hop after the STFT frame of the same number and may arrive before it.
 
 Pairing of frames
 -----------------
@@ -168,6 +169,13 @@ buffer. Let d = (``mask_frame`` - N) mod 4.
        accepted, then the first case applies
    * - Any other case (d = 2, d = 3, or d = 0 with that STFT frame already paired or gone)
      - The mask frame is dropped whole (its beats are accepted and discarded), ``MASK_DROPPED`` is set
+
+The decision is taken when the mask's bin 0 is presented, and a hold keeps ``mask_ready`` at 0. If two held STFT frames
+carry the mask frame's number, the older one is paired. The remaining beats of a dropped mask frame, of a mask frame whose
+STFT frame broke, and of a discarded STFT frame are accepted and thrown away without raising ``MASK_DROPPED``.
+
+The source numbers frames consecutively modulo 4. A number may skip ahead when frames are lost upstream, but must not
+equal the number of a frame that the block still holds. The block does not check this.
 
 A held STFT frame is discarded, its slots freed and ``STFT_DISCARDED`` set, when either of these happens:
 
@@ -264,7 +272,7 @@ ignored without error.
    * - 0x004
      - ``CONFIG``
      - RW
-     - 0x000AF364
+     - 0x0000AF64
      - [3:0] speech smoothing shift a_s, [7:4] noise smoothing shift a_n, [11:8] iterations minus one (1 to 16
        iterations), [15:12] loading shift, [19:16] output shift s, [31:20] read 0
    * - 0x008

@@ -91,6 +91,15 @@ Notation
 * Alignment: a term t with exponent e is added into an accumulator of exponent F as asr(t, F - e). The accumulator
   saturates to 40 bits (sat40 on each part) after every addition or subtraction.
 * The unit vector e0 has mantissa 16,384 + 0j at microphone 0, zero elsewhere, exponent 0.
+* Exponents are unbounded integers in this definition. Only their differences enter the arithmetic (alignment shifts,
+  and the maxima that choose an accumulator's exponent), so an implementation may rebase them. The power iterations
+  in particular may restart the vector's exponent at 0 in every iteration, because the back substitution uses ev only
+  relative to the eu_k that it produces. Over the model's stress runs the absolute exponents stayed within -300 to
+  +900 and alignment shifts reached 84.
+* sat40 applies after every addition or subtraction into an accumulator, in the Cholesky sums too. Sums called exact
+  (warm start, BAN, squared norm) stay below 2^36 and are not saturated.
+* An all-zero group normalizes with r = -15. The diagonal entries of Y and C keep the imaginary parts that the
+  arithmetic gives them. Row 0 of C has no off-diagonal group and takes no part in any maximum.
 
 Covariance update
 ~~~~~~~~~~~~~~~~~
@@ -185,10 +194,13 @@ g = sqrt(2b) / (4a).
 
 * If a <= 0 or b = 0, the gain is 1: the weights are wm_i = w_i with exponent we = 1, and ``GAIN_UNIT`` is set.
 * Otherwise sb = isqrt(2b), (dm, n) = recip(a), gr = sb * dm, beta = bitlen(gr), gm = sat16(rsh(gr, beta - 15)) and
-  ge = beta - 32 - n. The weights are wm_i = sat16(rsh(w_i * gm, 15)) with exponent we = ge + 16.
+  ge = beta - 32 - n, so that g is close to gm * 2^ge. The weights are wm_i = sat16(rsh(w_i * gm, 15)) with exponent
+  we = ge + 30.
 
-The weight value is wm_i * 2^(we - 15). Since |w_i| <= 2^14 and gm < 2^15, no mantissa can saturate, and we lies between
--54 and 18, so the 8-bit exponent never saturates either. The gain, however large, is carried by the exponent.
+The weight value is wm_i * 2^(we - 15). The gain computed from the integer mantissas w_i is 2^14 times too small for the
+unit-norm vector that they represent, which the offset of 30 (rather than 16) corrects. Since |w_i| <= 2^14 and gm < 2^15,
+no mantissa can saturate. With 1 <= sb < 2^18, 2^14 <= dm < 2^15 and 0 <= n <= 32, we lies between -19 and 31, so the
+8-bit exponent never saturates either. The gain, however large, is carried by the exponent.
 
 ``u_weights`` receives w (not wm), which is never zero, as the next frame's warm start.
 
