@@ -179,8 +179,11 @@ equal the number of a frame that the block still holds. The block does not check
 
 A held STFT frame is discarded, its slots freed and ``STFT_DISCARDED`` set, when either of these happens:
 
-* the mask frame paired with it is broken by a framing error, or
-* a mask frame is accepted and paired with a newer STFT frame while this one has not received all its masks.
+* the mask frame paired with it is broken by a framing error,
+* a mask frame is accepted and paired with a newer STFT frame while this one has not received all its masks, or
+* a mask frame is held (d = 1) while this one has received no masks. The mask stream has then passed this frame's
+  number, so its masks cannot come any more. Without this rule two STFT frames whose mask frames were both lost would
+  fill both slots, the held mask frame would wait for an STFT frame that has no slot, and the block would stop.
 
 An STFT frame is complete when all 256 vectors and all 256 masks have been accepted without a framing error. Only complete
 frames are dispatched, in the order in which they complete. Bin 0 of a frame is therefore never sent to a slice before the
