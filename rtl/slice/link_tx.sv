@@ -1,0 +1,103 @@
+module link_tx (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  output logic         wgt_valid,
+  output logic         wgt_first,
+  output logic [7:0]   wgt_data,
+  input  logic         wgt_credit,
+  input  logic         load,
+  input  logic [5:0]   load_bin,
+  input  logic [1:0]   load_frame,
+  input  logic [7:0]   load_exponent,
+  input  logic [7:0]   load_flags,
+  input  logic [255:0] load_weights,
+  output logic         busy
+);
+
+  localparam int Beats = 35;
+
+  logic               credit_in;
+  logic [1:0]         credits;
+  logic               held;
+  logic               sending;
+  logic               send_start;
+  logic               send_end;
+  logic [5:0]         beat_count;
+  logic [Beats*8-1:0] packet;
+  logic               packet_clk;
+
+  // credit port register and counter
+  assign send_start = held && !sending && credits != 2'd0;
+  assign send_end = sending && beat_count == 6'(Beats - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_in <= 1'b0;
+      credits <= 2'd0;
+    end else begin
+      credit_in <= wgt_credit;
+      credits <= credits + {1'b0, credit_in} - {1'b0, send_start};
+    end
+  end
+
+  // packet state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+      sending <= 1'b0;
+      beat_count <= 6'd0;
+    end else begin
+      if (load) begin
+        held <= 1'b1;
+      end else if (send_end) begin
+        held <= 1'b0;
+      end
+      if (send_start) begin
+        sending <= 1'b1;
+      end else if (send_end) begin
+        sending <= 1'b0;
+      end
+      if (sending) begin
+        beat_count <= beat_count + 6'd1;
+      end else begin
+        beat_count <= 6'd0;
+      end
+    end
+  end
+
+  assign busy = held;
+
+  // packet shift register, beat 0 in the low byte
+  clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (load || sending),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk) begin
+    if (load) begin
+      packet <= {load_weights, load_flags, load_exponent, load_frame, load_bin};
+    end else begin
+      packet <= {8'd0, packet[Beats*8-1:8]};
+    end
+  end
+
+  // link output registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wgt_valid <= 1'b0;
+      wgt_first <= 1'b0;
+      wgt_data <= 8'd0;
+    end else begin
+      wgt_valid <= sending;
+      wgt_first <= sending && beat_count == 6'd0;
+      wgt_data <= sending ? packet[7:0] : 8'd0;
+    end
+  end
+
+  no_load_while_busy: assert property (@(posedge clk) disable iff (!rst_n) !(load && held));
+  credits_in_range: assert property (@(posedge clk) disable iff (!rst_n) !(credit_in && credits == 2'd3));
+
+endmodule
