@@ -174,10 +174,14 @@ The decision is taken when the mask's bin 0 is presented, and a hold keeps ``mas
 carry the mask frame's number, the older one is paired. The remaining beats of a dropped mask frame, of a mask frame whose
 STFT frame broke, and of a discarded STFT frame are accepted and thrown away without raising ``MASK_DROPPED``.
 
+The mask stream may run at most one frame ahead of the STFT stream. A mask frame two ahead (d = 2) cannot be told from
+one two behind and is dropped as older. If that happens after two consecutive lost mask frames, the frames that follow
+pair wrongly and the inputs stop until ``rst_n``.
+
 The source numbers frames consecutively modulo 4. A number may skip ahead when frames are lost upstream, but must not
 equal the number of a frame that the block still holds. The block does not check this.
 
-A held STFT frame is discarded, its slots freed and ``STFT_DISCARDED`` set, when either of these happens:
+A held STFT frame is discarded, its slots freed and ``STFT_DISCARDED`` set, when any of these happens:
 
 * the mask frame paired with it is broken by a framing error,
 * a mask frame is accepted and paired with a newer STFT frame while this one has not received all its masks, or

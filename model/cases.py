@@ -323,8 +323,21 @@ def top_full_scale():
     return case
 
 
+def top_lost_masks():
+    case = TopCase("lost_masks")
+    bank = scene_bank(random.Random(2008))
+    segment = case.segment()
+    config = tm.config_word(iterations=1, output_shift=1)
+    vectors, masks = frame_data(bank)
+    segment.frame(0, vectors, None, config)
+    for number in (1, 2, 3):
+        vectors, masks = frame_data(bank)
+        segment.frame(number, vectors, masks, config)
+    return case
+
+
 TOP_CASES = [top_workload, top_basic, top_framing, top_pairing, top_config_per_frame, top_reset_split,
-             top_full_scale]
+             top_full_scale, top_lost_masks]
 
 
 def top_summary(case, results):

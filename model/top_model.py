@@ -227,6 +227,9 @@ class FrameTracker:
             return "hold", None
         return "drop", None
 
+    def passed(self):
+        return [frame for frame in self.held if frame.alive() and frame.mask_state is None]
+
     def mask_enabled(self):
         if self.mask_index >= len(self.mask):
             return False
@@ -235,7 +238,7 @@ class FrameTracker:
         if action in ("start", "early"):
             decision, frame = self.pairing(beat.frame)
             if decision == "hold":
-                return False
+                return bool(self.passed())
             if decision == "pair":
                 broken = self.mask_frame.target if self.mask_frame is not None else None
                 return self.slot_free(self.mask_slots, frame.parity, 0, broken)
@@ -249,6 +252,11 @@ class FrameTracker:
     def mask_step(self):
         beat = self.mask[self.mask_index]
         action = self.mask_action()
+        if action in ("start", "early") and self.pairing(beat.frame)[0] == "hold":
+            # the beat stays held, only the frames that it has passed are discarded
+            for frame in self.passed():
+                self.remove(frame, "discarded")
+            return
         self.mask_index += 1
         if action == "drop":
             return

@@ -301,9 +301,11 @@ def test_early_first(bad):
     mask = tm.mask_beats(1, [1] * 256) + tm.mask_beats(2, [2] * 256)
     if bad:
         stft, configs = frames([0, 1, 2])
-    completed, status = outcome(stft, mask, configs)
-    assert completed == [1, 2]
-    assert status == tm.STFT_FRAMING
+    # if mask frame 1 is held while frame 0 streams in, frame 0 is discarded before it breaks
+    for policy in tm.policies(4):
+        completed, status = tm.outcome_key(tm.frame_outcome(stft, mask, configs, policy))
+        assert completed == [1, 2]
+        assert status & ~tm.STFT_DISCARDED == tm.STFT_FRAMING
 
 
 @modes
@@ -327,6 +329,18 @@ def test_lost_mask_beat(bad):
     completed, status = outcome(stft, mask, configs)
     assert completed == [1]
     assert status == tm.MASK_FRAMING | tm.STFT_DISCARDED
+
+
+@modes
+def test_lost_masks(bad):
+    stft, configs = frames([0, 1, 2, 3])
+    mask = tm.mask_beats(2, [3] * 256) + tm.mask_beats(3, [4] * 256)
+    if bad:
+        mask = tm.mask_beats(1, [2] * 256) + mask
+    # mask frame 2 must come behind stft frame 1. Ahead of it (d = 2) it is dropped and the block stops.
+    for order in (("stft", "mask", "beam"), ("stft", "beam", "mask"), ("beam", "stft", "mask")):
+        tracker = tm.FrameTracker(stft, mask, configs).run(tm.priority_policy(order))
+        assert tm.outcome_key(tracker) == ([2, 3], tm.STFT_DISCARDED)
 
 
 @modes

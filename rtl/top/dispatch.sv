@@ -10,6 +10,7 @@ module dispatch (
   input  logic        frame_parity,
   input  logic        mask_pair,
   input  logic        mask_break,
+  input  logic        mask_held,
   input  logic        mask_filled,
   input  logic        mask_parity,
   input  logic [7:0]  beam_read_bin,
@@ -75,6 +76,7 @@ module dispatch (
   logic [1:0] broken;
   logic [1:0] mask_broken;
   logic [1:0] overtaken;
+  logic [1:0] passed;
   logic [1:0] leave;
 
   // complete frames waiting for or in dispatch and beam, one per parity
@@ -90,7 +92,8 @@ module dispatch (
     assign broken[p] = frame_break && frame_parity == p;
     assign mask_broken[p] = mask_break && mask_parity == p && pending_valid[p] && pending_masked[p];
     assign overtaken[p] = mask_pair && mask_parity != p && pending_valid[p] && pending_older == p && !pending_masks_in[p];
-    assign leave[p] = complete[p] || broken[p] || mask_broken[p] || overtaken[p];
+    assign passed[p] = mask_held && pending_valid[p] && !pending_masked[p];
+    assign leave[p] = complete[p] || broken[p] || mask_broken[p] || overtaken[p] || passed[p];
 
     always_ff @(posedge clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
@@ -162,7 +165,7 @@ module dispatch (
     end
   end
 
-  assign frame_discarded = |(mask_broken | overtaken);
+  assign frame_discarded = |(mask_broken | overtaken | passed);
 
   // the beam unit works on the oldest complete frame and frees its slots bin by bin
   assign head_valid = |done_valid;

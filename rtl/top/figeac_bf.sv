@@ -150,6 +150,7 @@ module figeac_bf (
 
   logic       mask_pair;
   logic       mask_break;
+  logic       mask_held;
   logic       mask_filled;
   logic       mask_parity;
   logic       mask_framing;
@@ -178,6 +179,7 @@ module figeac_bf (
     .slot_limit_1  (slot_limit_1),
     .mask_pair     (mask_pair),
     .mask_break    (mask_break),
+    .mask_held     (mask_held),
     .mask_filled   (mask_filled),
     .mask_parity   (mask_parity),
     .framing_error (mask_framing),
@@ -264,6 +266,7 @@ module figeac_bf (
     .frame_parity     (frame_parity),
     .mask_pair        (mask_pair),
     .mask_break       (mask_break),
+    .mask_held        (mask_held),
     .mask_filled      (mask_filled),
     .mask_parity      (mask_parity),
     .beam_read_bin    (beam_read_bin),

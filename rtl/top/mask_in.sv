@@ -17,6 +17,7 @@ module mask_in (
   input  logic [8:0] slot_limit_1,
   output logic       mask_pair,
   output logic       mask_break,
+  output logic       mask_held,
   output logic       mask_filled,
   output logic       mask_parity,
   output logic       framing_error,
@@ -142,6 +143,7 @@ module mask_in (
 
   assign mask_pair = start_write;
   assign mask_break = head_early && paired;
+  assign mask_held = head_start && hold;
   assign mask_filled = head_body && keep && body_ok && bin == 8'd255;
   assign mask_parity = start_write ? head_lane : parity;
   assign framing_error = head_early || head_long;
