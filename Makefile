@@ -5,6 +5,7 @@ LEVELS := bf_slice figeac_bf
 
 -include model/model.mk
 -include flow/flow.mk
+-include scripts/scripts.mk
 
 .PHONY: ci lock-bench early-checks
 

@@ -1,0 +1,71 @@
+# the project's own sign-off scripts; each NAME-bad target feeds its script a bad input from
+# tests/cases and passes only when the script fails on it for the expected reason
+SCRIPTS_RESULTS ?= build/flow/results/ihp-sg13g2
+SLICE_FINAL ?= $(SCRIPTS_RESULTS)/bf_slice/base/6_final.v
+TOP_FINAL ?= $(SCRIPTS_RESULTS)/figeac_bf/base/6_final.v
+TOP_GDS ?= $(SCRIPTS_RESULTS)/figeac_bf/base/6_final.gds
+SCRIPTS_BUILD := build/scripts
+STA_RUN := TOP_NETLIST=$(TOP_FINAL) SLICE_NETLIST=$(SLICE_FINAL) sta -no_init -no_splash -exit
+
+# $(1) command, $(2) log name, $(3) text the failure must show
+define expect_failure
+	@mkdir -p $(SCRIPTS_BUILD)
+	@if $(1) > $(SCRIPTS_BUILD)/$(2).log 2>&1; then \
+	  cat $(SCRIPTS_BUILD)/$(2).log; echo "$(2): the check passed a bad input"; exit 1; \
+	fi
+	@grep -q "$(3)" $(SCRIPTS_BUILD)/$(2).log || { \
+	  cat $(SCRIPTS_BUILD)/$(2).log; echo "$(2): the check failed for another reason"; exit 1; }
+	@echo "$(2): the check fails on the bad input, as it must"
+endef
+
+.PHONY: fourstate fourstate-rtl fourstate-netlist fourstate-bad scan-shift scan-shift-bad \
+  flat-timing flat-timing-bad clock-report clock-report-bad tm2-spacing tm2-spacing-bad own-checks
+
+# four-state reset check
+fourstate: fourstate-rtl fourstate-netlist
+
+fourstate-rtl:
+	scripts/fourstate_sim --top bf_slice
+	scripts/fourstate_sim --top figeac_bf
+
+fourstate-netlist:
+	scripts/fourstate_sim --top bf_slice --netlist $(SLICE_FINAL)
+	scripts/fourstate_sim --top figeac_bf --netlist $(TOP_FINAL) --netlist $(SLICE_FINAL)
+
+fourstate-bad:
+	$(call expect_failure,scripts/fourstate_sim --top bf_slice --netlist tests/cases/fourstate_sim/unreset_slice.v,fourstate_bad,X or Z after reset)
+
+# scan shift through every chain
+scan-shift:
+	scripts/scan_shift --top bf_slice $(SLICE_FINAL)
+	scripts/scan_shift --top figeac_bf $(TOP_FINAL) $(SLICE_FINAL)
+
+scan-shift-bad:
+	$(call expect_failure,scripts/scan_shift --top bf_slice tests/cases/scan_shift/gate_without_test_enable.v --work $(SCRIPTS_BUILD)/scan_shift/bad,scan_shift_bad,did not arrive at every scan_out)
+
+# flat timing and clock tree over both levels
+flat-timing:
+	$(STA_RUN) scripts/flat_timing.tcl
+
+flat-timing-bad:
+	$(call expect_failure,MODES=func CORNERS=slow SLICE_SPEF_SLOW=tests/cases/flat_timing/clock_net_only.spef $(STA_RUN) scripts/flat_timing.tcl,flat_timing_bad,unannotated and)
+
+clock-report:
+	$(STA_RUN) scripts/clock_report.tcl
+
+clock-report-bad:
+	$(call expect_failure,MODES=func CORNERS=slow CLOCK_LIMITS="$$(cat tests/cases/clock_report/tight.limits)" $(STA_RUN) scripts/clock_report.tcl,clock_report_bad,FAIL .*u_slice0 skew over)
+
+# TM2.bR on the top's layout
+tm2-spacing:
+	$${PYTHON_EXE:?PYTHON_EXE is not set} scripts/tm2_spacing.py $(TOP_GDS)
+
+tm2-spacing-bad:
+	@mkdir -p $(SCRIPTS_BUILD)
+	$${PYTHON_EXE:?PYTHON_EXE is not set} scripts/tm2_spacing.py --write-gds tests/cases/tm2_spacing/good.txt $(SCRIPTS_BUILD)/tm2_good.gds
+	$${PYTHON_EXE} scripts/tm2_spacing.py --write-gds tests/cases/tm2_spacing/bad.txt $(SCRIPTS_BUILD)/tm2_bad.gds
+	$${PYTHON_EXE} scripts/tm2_spacing.py $(SCRIPTS_BUILD)/tm2_good.gds
+	$(call expect_failure,$${PYTHON_EXE} scripts/tm2_spacing.py $(SCRIPTS_BUILD)/tm2_bad.gds,tm2_spacing_bad,3 TM2.bR violations)
+
+own-checks: fourstate fourstate-bad scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report \
+  clock-report-bad tm2-spacing tm2-spacing-bad
