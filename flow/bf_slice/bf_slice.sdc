@@ -30,7 +30,11 @@ if {$mode_named} {
 }
 
 # drive, load and derates
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# the timing views for the top are written without the port drivers, which would otherwise
+# be counted into every arc of the view
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -47,10 +51,15 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 20.0 [all_outputs]
   set_output_delay {*}$outside -min 0.0 [all_outputs]
 } else {
-  # links, reset and test pins from the top registers
-  set link_in [get_ports {bin_valid bin_first bin_data[*] wgt_credit rst_n scan_en test_mode scan_in[*]}]
+  # links and scan from the top registers
+  set link_in [get_ports {bin_valid bin_first bin_data[*] wgt_credit scan_in[*]}]
   set_input_delay {*}$outside -max 6.5 $link_in
   set_input_delay {*}$outside -min 0.0 $link_in
+
+  # reset and test pins reach every register of the slice, so they leave the slice most of the cycle
+  set fanout_in [get_ports {rst_n scan_en test_mode}]
+  set_input_delay {*}$outside -max 3.5 $fanout_in
+  set_input_delay {*}$outside -min 0.0 $fanout_in
 
   # links and scan to the top registers
   set link_out [get_ports {bin_credit wgt_valid wgt_first wgt_data[*] scan_out[*]}]

@@ -1,0 +1,306 @@
+Physical flow
+=============
+
+Both levels are built with OpenROAD-flow-scripts (ORFS) from ``$FLOW_HOME``, driven by ``flow/flow.mk`` and configured by
+``flow/bf_slice/config.mk`` and ``flow/figeac_bf/config.mk``. The project's own Tcl runs inside the ORFS stages as hooks:
+floorplan, power grid, scan, global placement, clock tree and the abstract of the slice. The slice is synthesized,
+floorplanned and placed first. Its timing views and abstract, written from the placed database, stand in for the four
+instances while the top is synthesized, floorplanned, placed and globally routed. Everything is written below
+``build/flow`` (the ORFS work home).
+
+Make targets
+------------
+
+A stage runs again when the content of its inputs changes: RTL, constraints, configuration, the stage's Tcl and the hash
+of the stage before it. Dates alone do not rerun a stage. ``NUM_CORES`` is 4 unless it is given on the command line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``bf_slice-synth``, ``bf_slice-floorplan``, ``bf_slice-place``
+     - slice netlist, floorplan with grid and scan registers, placed database with stitched chains
+   * - ``bf_slice-abstract``
+     - ``build/flow/abstract``: LEF of the placed slice and Liberty for slow, fast and typical, one session a corner
+   * - ``figeac_bf-synth``, ``figeac_bf-floorplan``, ``figeac_bf-place``
+     - the same for the top, on the slice abstract
+   * - ``figeac_bf-grt``
+     - global route of the placed top, with a count of the nets across the row channel above ``u_slice2``
+   * - ``ci-flow``, ``ci-flow-bad``
+     - slice through placement, then the CI checks and the floorplan check of the slice; the CI checks fed constraints
+       that name a missing port, which must fail
+   * - ``check-floorplan``, ``check-floorplan-bad``
+     - floorplan and scan targets of both levels; the same check fed a wrong routing setting, which must fail
+   * - ``bf_slice-early``, ``figeac_bf-early``
+     - ``signoff run --early`` on the placed database of the level
+
+The CI checks fail on any warning while the SDC is read afresh (a name that matches nothing), on any line from
+``check_setup`` (unconstrained endpoints, unclocked registers, loops), on a macro outside the core, off the
+manufacturing grid, unfixed or overlapping another, on ``check_placement``, and on a supply pin without a net or a
+supply net that fails ``check_power_grid``.
+
+Constraints
+-----------
+
+One SDC per level serves every mode. The mode comes from ``SIGNOFF_MODE`` or the Tcl variable ``sdc_mode`` and is
+``func`` otherwise. Case analysis on ``scan_en`` and ``test_mode`` is applied only when a mode is named. The flow names
+none, so the shift paths get hold repair as well.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+   * - ``clk``
+     - 11.428 ns
+     - 50 ns
+   * - ``pclk`` (top)
+     - 40 ns
+     - 50 ns
+
+Both levels use 0.34 ns of setup and 0.05 ns of hold uncertainty, 5% early and late derates on cell and net delays,
+``sg13g2_buf_4`` as the driver of every input and 20 fF on every output. Port delays count from the mean clock arrival at
+the registers (``at_mean_arrival``), with a minimum of 0 ns everywhere.
+
+.. list-table:: Top port budgets in func (maximum, each way)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+   * - ``stft_*``
+     - ``clk``
+     - 4.6 ns
+   * - ``mask_*``
+     - ``clk``
+     - 6.3 ns
+   * - ``beam_*``
+     - ``clk``
+     - 5.1 ns
+   * - APB inputs and outputs
+     - ``pclk``
+     - 20 ns
+   * - scan ports
+     - ``clk``, ``pclk`` for bit 4
+     - 40% of the period
+   * - ``scan_en``, ``test_mode``
+     - ``clk``
+     - 0 ns
+
+``scan_en`` and ``test_mode`` hold still in func, so they get no budget outside and the flow times their trees against
+what the slices' views ask at their pins. In shift every port of both levels has 20 ns each way.
+
+``rst_n`` and ``presetn`` are asynchronous in func and reach only the reset synchronizers there. Each has a
+``set_max_delay -ignore_clock_latency`` of one ``clk`` period (11.428 ns) and a hold false path. Every crossing between
+``clk`` and ``pclk`` has the same bound in both directions and in both modes, because ``cdc`` holds its data stable while
+a request is up.
+
+Slice budgets
+~~~~~~~~~~~~~
+
+A link is one cycle from a top register through repeaters to a slice register, or back, so one cycle of 11.428 ns less
+0.34 ns of uncertainty (11.088 ns) is split between the levels. Because the tree delivers the same arrival to top and
+slice registers, both sides count from the same mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the slice
+     - Inside the slice
+   * - ``bin_*``, ``wgt_credit``, ``scan_in`` (inputs)
+     - 6.5 ns
+     - 4.59 ns
+   * - ``wgt_*``, ``bin_credit``, ``scan_out`` (outputs)
+     - 6.5 ns
+     - 4.59 ns
+   * - ``rst_n``, ``scan_en``, ``test_mode``
+     - 3.5 ns
+     - 7.59 ns
+
+Link registers sit next to the slice pins, so the inside share of a link is one buffer, a short wire and the setup
+time. The outside share holds the top register's clock-to-output, up to about 4 mm of repeated wire to ``u_slice3`` and
+the mismatch between the trees, which the flat skew limit holds to 0.7 ns. The reset and the test enables reach all of
+the slice's registers (about 7,000) through a tree about five buffers deep across 1.9 mm, so they get
+most of the cycle inside. The top drives each slice reset from its own register, which must reach the slice pin within
+3.5 ns of the mean arrival. Hold is repaired on both sides against a minimum of 0 ns.
+
+Floorplan
+---------
+
+The outlines are set in ``flow/outline.mk`` alone. The slice is ``SLICE_WIDTH`` by ``SLICE_HEIGHT`` (1,950 x 1,650 um)
+with a core 7.56 um (two rows) inside the die. The top die follows from the slice:
+
+* width = corridor (100) + 3 x 1,950 + 2 channels (40) + east margin (20) = 6,050 um
+* height = 2 x 1,650 + row channel (40) + 2 x 18.9 margin = 3,377.8 um, rounded up to 3,380 um
+
+The notch starts at x = 0.6 W = 3,630 um and y = 0.55 H = 1,859 um. ``u_slice0`` ends at the notch's west edge, which
+leaves 1,650 um for the top logic west of it, and the strip between ``u_slice3`` and the notch is 190.1 um high.
+Positions are snapped to the 0.48 um site and the 3.78 um row, so the channels come out at 39.6 um (between south-row
+slices) and 39.7 um (between the rows).
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Level
+     - Instance
+     - Orientation
+     - Place
+   * - slice
+     - ``u_cov_speech``, ``u_cov_noise``
+     - MX
+     - along the south edge from the west corner, 20 um apart, pins north
+   * - slice
+     - ``u_weights``
+     - R0
+     - north-east corner, pins south
+   * - top
+     - ``u_slice1`` to ``u_slice3``
+     - R0
+     - south row after the corridor, pins north
+   * - top
+     - ``u_slice0``
+     - MX
+     - north-east corner of the core west of the notch, pins south
+   * - top
+     - ``u_frame_buf``
+     - R0
+     - north-west corner, pins south
+   * - top
+     - ``u_mask_buf``
+     - MX
+     - middle of the top logic's south edge, pins north
+
+Macros are found by master name and placed from their sizes. Rows stop 10 um short of every macro, so a 40 um channel
+keeps 20 um of rows for repeaters and clock buffers. At the top the notch carries a hard placement blockage, an
+obstruction on every routing and cut layer, and no rows. Soft blockages cover the south row band, the strip and the
+halo west of ``u_slice0`` during global placement, so the synthesized logic stays in the top logic region while
+repeaters, port buffers and clock buffers may still go into the channels. The bottom 120 um of each channel between the
+south-row slices is left open for the retiming registers of the slice chains.
+
+Pins are placed one by one on the 0.48 um track grid and fixed, so the ORFS pin placer leaves them. The slice has all 34
+pins on the north edge from 100 um east of the core corner, 6 um apart, by interface: reset and test, bin link,
+clock, weight link. At the top, STFT and beam are on the west edge beside the top logic (5 um apart), the reset and
+the top's test pins on the west edge below it, the clock and the scan pins of slices 0 and 1 at the mouth of the
+channel between ``u_slice1`` and ``u_slice2``, and those of slices 2 and 3 at the next mouth. The 103 mask, APB and
+``pclk`` pins share the 100 um corridor mouth: 0.72 um apart on alternating Metal2 and Metal4 (1.44 um on each layer),
+they take 74 um.
+
+Routing tracks follow the 0.48 um site grid across and the 0.42 um row grid along on Metal1 to Metal5. Global routing
+keeps 35% of Metal2, 50% of Metal3 and 85% of the layers above. Signals use Metal2 to Metal5 in the slice and Metal2 to
+TopMetal1 at the top.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Shapes
+   * - slice
+     - Metal1
+     - rails on every row
+   * - slice
+     - Metal5
+     - 2 um lines, 2 um apart, 9 um pitch, across the SRAMs' upright Metal4 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
+   * - slice
+     - TopMetal1
+     - 4 um stripes, 4 um apart, 75.6 um pitch, upright; these are the slice's supply pins
+   * - top
+     - Metal1, Metal5
+     - rails; Metal5 across the two top SRAMs as in the slice
+   * - top
+     - TopMetal1
+     - 4 um stripes, 4 um apart, 73.69 um pitch, upright, kept off the slices by an obstruction
+   * - top
+     - TopMetal2
+     - 10 um straps, 5 um apart, 100 um pitch, across the whole L and the block's supply pins
+
+The rails reach TopMetal1 through via stacks. Metal5 is used over the SRAMs only, because pdngen cannot drop a rail's
+stack within a few microns of a Metal5 line, which left the rails near every Metal5 stripe of a cell grid unconnected
+(PDN-0179). The top's TopMetal1 pitch is the distance between the centres of the two south-row channels (1,989.6 um)
+divided into 27, with the offset set so that a VDD/VSS pair sits in the middle of each channel and another in the
+corridor. The TopMetal2 offset puts a pair in the middle of the row channel, so the rows there and in the strip reach the
+straps. The straps join the slices' TopMetal1 pins by vias only. Where two TopMetal2 lines wider than 5 um run side by
+side for more than 50 um they must be 5 um apart (TM2.bR), which sets the spacing in each pair.
+
+The abstract of the slice keeps its obstructions on Metal1 to Metal5. Its TopMetal1 obstruction is removed because the
+slice uses TopMetal1 for its supply pins alone, and the top then places its own obstruction over each slice.
+
+Scan
+----
+
+Every register becomes a scan register after floorplan and before the grid is built (``flow/common/scan_swap.tcl``):
+``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1`` and the like, by creating the scan cell with the same connections. The top's
+retiming registers of the slice chains are left plain because they already sit on those chains, between ``scan_in[5+]``
+and the slice pins and between the slice pins and ``scan_out[5+]``.
+
+After global placement (``flow/common/scan_stitch.tcl``) the registers of each clock are ordered by a serpentine over
+bands as tall as their mean spacing and cut into chains of equal length: four on ``clk`` in the slice (bits 0 to 3), four
+on ``clk`` (bits 0 to 3) and one on ``pclk`` (bit 4) at the top. A chain never ends on a register whose data come from
+another clock, a port or a constant (a synchronizer's first stage). Port buffers stay on the scan ports. At the top the
+retiming registers are first moved to their channel mouth, and detailed placement gives them sites there. Global
+placement is not timing-driven (``GPL_TIMING_DRIVEN`` = 0) because the chains exist only after it.
+
+Clock tree
+----------
+
+The tree is built with clusters of 8 sinks at most (the Liberty fanout limit binds it) and 100 um between root buffers.
+Timing repair is moved out of the tree step (``SKIP_CTS_REPAIR_TIMING``) into ``flow/common/post_cts.tcl``, which reads
+the SDC again with the tree built, so that the port budgets count from the real mean arrival, then repairs. The special
+handling of the SRAM clocks and the balancing of the four slice pins are not written yet.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` holds a placed level to ``flow/LEVEL/floorplan_targets.tcl``: utilization against 52% in
+the slice, macro orientations and edges, pin edges by interface, the channel widths against 40 um, the notch (blockage,
+obstructions, no rows, cells or supply wires), rows kept from macros, every scan chain traced from its ``scan_in`` to its
+``scan_out`` on one clock and with ``SCE`` from ``scan_en``, the slice chains through their retiming registers, and the
+routing layers. ``tests/cases/check_floorplan/slice_top_layer.args`` gives the slice a top routing layer of TopMetal1;
+``make check-floorplan-bad`` passes only if the check then fails on the routing item.
+
+Status
+------
+
+The flow has run on the RTL as it stood at its first synthesis: the slice through placement with the CI and floorplan
+checks (``ci-flow``, 11 minutes on 4 threads), its abstract, and the top through global route. The clock tree, detailed
+routing, the routed abstract and sign-off beyond ``--early`` have not been run. Figures of the top rest on the
+placed-slice abstract and ideal clocks and are estimates.
+
+.. list-table:: First runs
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Figure
+   * - slice
+     - synthesis
+     - 88,131 cells, of which about 45,000 are ABC buffers; about 6,900 registers
+   * - slice
+     - placement
+     - 61.6% utilization (cells 869,684 um2, macros 1,076,448 um2); worst setup slack -3.47 ns, hold -0.60 ns
+   * - slice
+     - scan
+     - 4 chains of 1,721 to 1,722 registers
+   * - top
+     - synthesis
+     - 15,285 cells, of which 855 buffers; 2,957 registers, 41 clock gates
+   * - top
+     - placement
+     - worst setup slack -0.21 ns, hold -0.39 ns; 4 chains of 707 to 708 registers on ``clk``, 94 on ``pclk``
+   * - top
+     - global route
+     - no overflow on any layer; 28 nets on Metal3 and 17 on Metal5 cross the row channel above ``u_slice2``
+       (94 tracks each)
+
+The slice misses its utilization target by 9.6 points at placement, before the tree and timing repair, so
+``check-floorplan`` and ``ci-flow`` fail on it. With about 10% more cell area from the tree and repair, 52% needs a core
+of about 3.9 mm2, an outline near 2,165 x 1,835 um at the present aspect ratio, and the top die grows with it through
+``flow/outline.mk``. ``signoff run --early`` passed lock, sdc, constrained and exceptions on both placed levels once the
+modes and the port entries that the limits leave open (slice budgets, test ports, shift) were added to the sign-off
+configurations.

@@ -1,0 +1,77 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = figeac_bf
+export DESIGN_NICKNAME = figeac_bf
+
+export FIGEAC_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+SRAM_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLICE_VIEWS = $(WORK_HOME)/abstract
+
+# synthesis; bf_slice is read from its timing view alone, so the slice RTL stays out
+TOP_RTL ?= $(sort $(wildcard $(FIGEAC_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(FIGEAC_ROOT)/rtl/top/*.sv))
+export VERILOG_FILES = $(TOP_RTL)
+export SDC_FILE = $(FIGEAC_ROOT)/flow/figeac_bf/figeac_bf.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_MEMORY_MAX_BITS = 16384
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 11428
+
+# memories and the hardened slice
+TOP_SRAMS = RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(TOP_SRAMS),$(SRAM_REF)/lef/$(m).lef) $(SLICE_VIEWS)/bf_slice.lef
+export ADDITIONAL_GDS = $(foreach m,$(TOP_SRAMS),$(SRAM_REF)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_REF)/lib/$(m)_slow_1p08V_125C.lib) $(SLICE_VIEWS)/bf_slice_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_REF)/lib/$(m)_fast_1p32V_m55C.lib) $(SLICE_VIEWS)/bf_slice_fast.lib
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_REF)/lib/$(m)_typ_1p20V_25C.lib) $(SLICE_VIEWS)/bf_slice_typ.lib
+# the slang reader takes every cell of ADDITIONAL_LIBS as a black box; synthesis maps at the
+# slow corner, and every stage after it repairs both corners
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# floorplan: an L whose notch (x > NOTCH_X W, y > NOTCH_Y H) is blocked on every layer
+include $(FIGEAC_ROOT)/flow/outline.mk
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = $(TOP_MARGIN) $(TOP_MARGIN) $(shell echo "$(TOP_WIDTH) - $(TOP_MARGIN)" | bc) $(shell echo "$(TOP_HEIGHT) - $(TOP_MARGIN)" | bc)
+export NOTCH_X = 0.6
+export NOTCH_Y = 0.55
+export CORRIDOR_WIDTH
+export CHANNEL_WIDTH
+export SLICE_SUPPLY_LAYER = TopMetal1
+export MOUTH_DEPTH = 120
+export PIN_PITCH = 5
+export CORRIDOR_PIN_START = 10
+export CORRIDOR_PIN_PITCH = 0.72
+export FOOTPRINT_TCL = $(FIGEAC_ROOT)/flow/figeac_bf/floorplan.tcl
+# the platform adds its pad views whenever FOOTPRINT_TCL is set; this block has no pads
+export LOAD_ADDITIONAL_FILES = 0
+export MAKE_TRACKS = $(FIGEAC_ROOT)/flow/common/tracks.tcl
+export FASTROUTE_TCL = $(FIGEAC_ROOT)/flow/common/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export TAPCELL_TCL = $(FIGEAC_ROOT)/flow/common/rows.tcl
+export MACRO_ROWS_HALO_X = 10
+export MACRO_ROWS_HALO_Y = 10
+export POST_FLOORPLAN_TCL = $(FIGEAC_ROOT)/flow/common/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(FIGEAC_ROOT)/flow/figeac_bf/keepouts.tcl
+export PDN_TCL = $(FIGEAC_ROOT)/flow/figeac_bf/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# placement
+export PLACE_DENSITY = 0.60
+# placement is not timing-driven because the scan chains exist only after it
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FIGEAC_ROOT)/flow/figeac_bf/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FIGEAC_ROOT)/flow/common/connect_supplies.tcl
+export SCAN_CHAINS = clk:0,1,2,3 pclk:4
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.08
+export TNS_END_PERCENT = 100
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FIGEAC_ROOT)/flow/common/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)

@@ -1,0 +1,151 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_BUILD := $(FLOW_ROOT)/build/flow
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2
+NUM_CORES ?= 4
+
+include $(FLOW_ROOT)/flow/outline.mk
+
+SLICE_RTL ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(FLOW_ROOT)/rtl/slice/*.sv))
+TOP_RTL ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(FLOW_ROOT)/rtl/top/*.sv))
+
+FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) \
+  FIGEAC_ROOT=$(FLOW_ROOT) SLICE_RTL="$(SLICE_RTL)" TOP_RTL="$(TOP_RTL)"
+SLICE_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/bf_slice/config.mk
+TOP_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/figeac_bf/config.mk
+
+COMMON_TCL = $(addprefix $(FLOW_ROOT)/flow/common/,macros.tcl scan.tcl scan_swap.tcl tracks.tcl fastroute.tcl rows.tcl)
+SLICE_SETUP = $(FLOW_ROOT)/flow/outline.mk $(FLOW_ROOT)/flow/bf_slice/config.mk $(FLOW_ROOT)/flow/bf_slice/bf_slice.sdc
+TOP_SETUP = $(FLOW_ROOT)/flow/outline.mk $(FLOW_ROOT)/flow/figeac_bf/config.mk $(FLOW_ROOT)/flow/figeac_bf/figeac_bf.sdc
+
+# a stage reruns when the content of its inputs changes: each .hash file is rewritten only when
+# the hash of its inputs (files, file lists and upstream hashes) differs, so make sees a new date
+# only then
+define hash_inputs
+@mkdir -p $(@D)
+@set -o pipefail; { echo '$(strip $(2))'; cat $(1); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: flow-force bf_slice-synth bf_slice-floorplan bf_slice-place bf_slice-abstract \
+  figeac_bf-synth figeac_bf-floorplan figeac_bf-place figeac_bf-grt \
+  ci-flow ci-flow-bad check-floorplan check-floorplan-bf_slice check-floorplan-figeac_bf check-floorplan-bad \
+  bf_slice-early figeac_bf-early
+flow-force:
+
+# bf_slice
+
+$(FLOW_STAMPS)/bf_slice-synth.hash: flow-force
+	$(call hash_inputs,$(SLICE_RTL) $(SLICE_SETUP),$(SLICE_RTL))
+
+$(FLOW_STAMPS)/bf_slice-synth: $(FLOW_STAMPS)/bf_slice-synth.hash
+	$(SLICE_ORFS) clean_synth
+	$(SLICE_ORFS) synth
+	touch $@
+
+$(FLOW_STAMPS)/bf_slice-floorplan.hash: $(FLOW_STAMPS)/bf_slice-synth.hash flow-force
+	$(call hash_inputs,$< $(SLICE_SETUP) $(COMMON_TCL) $(addprefix $(FLOW_ROOT)/flow/bf_slice/,floorplan.tcl pdn.tcl),$(SLICE_WIDTH) $(SLICE_HEIGHT))
+
+$(FLOW_STAMPS)/bf_slice-floorplan: $(FLOW_STAMPS)/bf_slice-floorplan.hash $(FLOW_STAMPS)/bf_slice-synth
+	$(SLICE_ORFS) do-floorplan
+	touch $@
+
+$(FLOW_STAMPS)/bf_slice-place.hash: $(FLOW_STAMPS)/bf_slice-floorplan.hash flow-force
+	$(call hash_inputs,$< $(FLOW_ROOT)/flow/common/scan_stitch.tcl $(FLOW_ROOT)/flow/common/connect_supplies.tcl)
+
+$(FLOW_STAMPS)/bf_slice-place: $(FLOW_STAMPS)/bf_slice-place.hash $(FLOW_STAMPS)/bf_slice-floorplan
+	$(SLICE_ORFS) do-place
+	touch $@
+
+# timing views of the placed slice, one corner a session, so that no view takes another
+# corner's clock-to-output
+$(FLOW_STAMPS)/bf_slice-abstract.hash: $(FLOW_STAMPS)/bf_slice-place.hash flow-force
+	$(call hash_inputs,$< $(FLOW_ROOT)/flow/common/abstract.tcl)
+
+$(FLOW_STAMPS)/bf_slice-abstract: $(FLOW_STAMPS)/bf_slice-abstract.hash $(FLOW_STAMPS)/bf_slice-place
+	for corner in slow fast typ; do \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNERS=$$corner ABSTRACT_DIR=$(FLOW_BUILD)/abstract || exit 1; \
+	done
+	touch $@
+
+bf_slice-synth: $(FLOW_STAMPS)/bf_slice-synth
+bf_slice-floorplan: $(FLOW_STAMPS)/bf_slice-floorplan
+bf_slice-place: $(FLOW_STAMPS)/bf_slice-place
+bf_slice-abstract: $(FLOW_STAMPS)/bf_slice-abstract
+
+# figeac_bf, on the timing views and abstract of the placed slice
+
+$(FLOW_STAMPS)/figeac_bf-synth.hash: $(FLOW_STAMPS)/bf_slice-abstract.hash flow-force
+	$(call hash_inputs,$< $(TOP_RTL) $(TOP_SETUP),$(TOP_RTL))
+
+$(FLOW_STAMPS)/figeac_bf-synth: $(FLOW_STAMPS)/figeac_bf-synth.hash $(FLOW_STAMPS)/bf_slice-abstract
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+	touch $@
+
+$(FLOW_STAMPS)/figeac_bf-floorplan.hash: $(FLOW_STAMPS)/figeac_bf-synth.hash flow-force
+	$(call hash_inputs,$< $(TOP_SETUP) $(COMMON_TCL) \
+	  $(addprefix $(FLOW_ROOT)/flow/figeac_bf/,floorplan.tcl keepouts.tcl pdn.tcl),$(TOP_WIDTH) $(TOP_HEIGHT))
+
+$(FLOW_STAMPS)/figeac_bf-floorplan: $(FLOW_STAMPS)/figeac_bf-floorplan.hash $(FLOW_STAMPS)/figeac_bf-synth
+	$(TOP_ORFS) do-floorplan
+	touch $@
+
+$(FLOW_STAMPS)/figeac_bf-place.hash: $(FLOW_STAMPS)/figeac_bf-floorplan.hash flow-force
+	$(call hash_inputs,$< $(FLOW_ROOT)/flow/common/scan_stitch.tcl $(FLOW_ROOT)/flow/common/connect_supplies.tcl \
+	  $(FLOW_ROOT)/flow/figeac_bf/global_place.tcl)
+
+$(FLOW_STAMPS)/figeac_bf-place: $(FLOW_STAMPS)/figeac_bf-place.hash $(FLOW_STAMPS)/figeac_bf-floorplan
+	$(TOP_ORFS) do-place
+	touch $@
+
+$(FLOW_STAMPS)/figeac_bf-grt.hash: $(FLOW_STAMPS)/figeac_bf-place.hash flow-force
+	$(call hash_inputs,$< $(FLOW_ROOT)/flow/common/route_placed.tcl)
+
+$(FLOW_STAMPS)/figeac_bf-grt: $(FLOW_STAMPS)/figeac_bf-grt.hash $(FLOW_STAMPS)/figeac_bf-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/route_placed.tcl RUN_LOG_NAME_STEM=3_grt
+	touch $@
+
+figeac_bf-synth: $(FLOW_STAMPS)/figeac_bf-synth
+figeac_bf-floorplan: $(FLOW_STAMPS)/figeac_bf-floorplan
+figeac_bf-place: $(FLOW_STAMPS)/figeac_bf-place
+figeac_bf-grt: $(FLOW_STAMPS)/figeac_bf-grt
+
+# checks
+
+ci-flow: bf_slice-place
+	$(SLICE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+	$(SLICE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+check-floorplan-bf_slice: bf_slice-place
+	$(SLICE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+check-floorplan-figeac_bf: figeac_bf-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+check-floorplan: check-floorplan-bf_slice check-floorplan-figeac_bf
+
+# the CI checks on the placed slice with constraints that name a missing port must fail on them
+ci-flow-bad: bf_slice-place
+	@if $(SLICE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_bad \
+	    FLOW_SDC=$(FLOW_ROOT)/tests/cases/ci_checks/unmatched_port.sdc > $(FLOW_BUILD)/ci_checks_bad.log 2>&1; then \
+	  echo "ci checks passed constraints that name a missing port"; exit 1; \
+	fi
+	@grep -q "FAIL sdc" $(FLOW_BUILD)/ci_checks_bad.log || { echo "ci checks failed for another reason"; exit 1; }
+	@echo "ci checks fail on the missing port, as they must"
+
+# the same check on the placed slice with a wrong routing setting must fail, and on that setting
+check-floorplan-bad: bf_slice-place
+	@if $(SLICE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	    $$(cat $(FLOW_ROOT)/tests/cases/check_floorplan/slice_top_layer.args) > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a wrong setting"; exit 1; \
+	fi
+	@grep -q "FAIL routing" $(FLOW_BUILD)/check_floorplan_bad.log || { echo "check_floorplan failed for another reason"; exit 1; }
+	@echo "check_floorplan fails on the wrong setting, as it must"
+
+bf_slice-early: bf_slice-place
+	signoff run signoff/bf_slice.toml --early $(FLOW_RESULTS)/bf_slice/base/3_place.odb
+
+figeac_bf-early: figeac_bf-place
+	signoff run signoff/figeac_bf.toml --early $(FLOW_RESULTS)/figeac_bf/base/3_place.odb
