@@ -73,21 +73,20 @@ module engine #(
   logic [39:0] accumulator_re;
   logic [5:0]  group_bits;
   logic        group_nonzero;
-  logic [2:0]  pending_write;
-  logic [2:0]  pending_e0;
-  logic [5:0]  pending_bank;
-  logic [17:0] pending_address;
+  logic [3:0]  pending_write;
+  logic [7:0]  pending_bank;
+  logic [23:0] pending_address;
 
   logic        op_mac;
   logic        op_scale;
   logic        op_copy;
-  logic        op_e0;
   logic        op_pop;
   logic [3:0]  op_a_src;
-  logic [5:0]  op_a_address;
+  logic [5:0]  op_l_address;
+  logic [5:0]  op_yc_address;
+  logic [2:0]  op_v_address;
   logic        op_conj_a;
   logic [2:0]  op_b_src;
-  logic [5:0]  op_b_address;
   logic        op_conj_b;
   logic [15:0] op_scalar;
   logic [5:0]  op_amount;
@@ -99,24 +98,25 @@ module engine #(
   logic [2:0]  op_capture;
   logic        op_readout_group;
   logic [5:0]  op_readout_shift;
-  logic        op_readout_wide;
   logic [1:0]  op_write_bank;
   logic [5:0]  op_write_address;
 
   logic [31:0] l_data;
   logic [31:0] yc_data;
   logic [31:0] v_data;
-  logic [31:0] a_word;
+  logic        copy_enable;
+  logic [2:0]  copy_address;
+  logic [31:0] copy_data;
   logic [255:0] v_words;
   logic        write_enable;
   logic [1:0]  write_bank;
   logic [5:0]  write_address;
   logic [31:0] write_data;
-  logic        set_e0;
 
   sequencer u_sequencer (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .init_done         (init_done),
     .pkt_valid         (pkt_valid),
     .pkt_take          (pkt_take),
@@ -151,19 +151,18 @@ module engine #(
     .group_bits        (group_bits),
     .group_nonzero     (group_nonzero),
     .pending_write     (pending_write),
-    .pending_e0        (pending_e0),
     .pending_bank      (pending_bank),
     .pending_address   (pending_address),
     .op_mac            (op_mac),
     .op_scale          (op_scale),
     .op_copy           (op_copy),
-    .op_e0             (op_e0),
     .op_pop            (op_pop),
     .op_a_src          (op_a_src),
-    .op_a_address      (op_a_address),
+    .op_l_address      (op_l_address),
+    .op_yc_address     (op_yc_address),
+    .op_v_address      (op_v_address),
     .op_conj_a         (op_conj_a),
     .op_b_src          (op_b_src),
-    .op_b_address      (op_b_address),
     .op_conj_b         (op_conj_b),
     .op_scalar         (op_scalar),
     .op_amount         (op_amount),
@@ -175,7 +174,6 @@ module engine #(
     .op_capture        (op_capture),
     .op_readout_group  (op_readout_group),
     .op_readout_shift  (op_readout_shift),
-    .op_readout_wide   (op_readout_wide),
     .op_write_bank     (op_write_bank),
     .op_write_address  (op_write_address)
   );
@@ -211,21 +209,20 @@ module engine #(
   scratch u_scratch (
     .clk           (clk),
     .scan_en       (scan_en),
-    .l_address     (op_a_address),
+    .l_address     (op_l_address),
     .l_data        (l_data),
-    .yc_address    ((op_a_src == 4'd1) ? op_a_address : op_b_address),
+    .yc_address    (op_yc_address),
     .yc_data       (yc_data),
-    .v_address     ((op_a_src == 4'd2) ? op_a_address[2:0] : op_b_address[2:0]),
+    .v_address     (op_v_address),
     .v_data        (v_data),
     .v_words       (v_words),
     .write_enable  (write_enable),
     .write_bank    (write_bank),
     .write_address (write_address),
     .write_data    (write_data),
-    .copy_enable   (op_copy),
-    .copy_address  (op_write_address[2:0]),
-    .copy_data     (a_word),
-    .set_e0        (set_e0)
+    .copy_enable   (copy_enable),
+    .copy_address  (copy_address),
+    .copy_data     (copy_data)
   );
 
   mac_lane u_mac_lane (
@@ -234,7 +231,7 @@ module engine #(
     .scan_en          (scan_en),
     .op_mac           (op_mac),
     .op_scale         (op_scale),
-    .op_e0            (op_e0),
+    .op_copy          (op_copy),
     .op_a_src         (op_a_src),
     .op_conj_a        (op_conj_a),
     .op_b_src         (op_b_src),
@@ -249,7 +246,6 @@ module engine #(
     .op_capture       (op_capture),
     .op_readout_group (op_readout_group),
     .op_readout_shift (op_readout_shift),
-    .op_readout_wide  (op_readout_wide),
     .op_write_bank    (op_write_bank),
     .op_write_address (op_write_address),
     .l_data           (l_data),
@@ -258,14 +254,14 @@ module engine #(
     .fifo_data        (fifo_head),
     .root             (root),
     .loading          (loading),
-    .a_word           (a_word),
+    .copy_enable      (copy_enable),
+    .copy_address     (copy_address),
+    .copy_data        (copy_data),
     .write_enable     (write_enable),
     .write_bank       (write_bank),
     .write_address    (write_address),
     .write_data       (write_data),
-    .set_e0           (set_e0),
     .pending_write    (pending_write),
-    .pending_e0       (pending_e0),
     .pending_bank     (pending_bank),
     .pending_address  (pending_address),
     .capture          (capture),

@@ -85,7 +85,7 @@ module operand_fetch #(
       default: row_offset = 5'd31;
     endcase
     if (kind == KIND_UPPER) begin
-      entry = row_offset + 5'(high_index - low_index - 3'd1);
+      entry = row_offset + {2'd0, high_index - low_index - 3'd1};
     end else begin
       entry = {3'd0, column[2:1]};
     end
@@ -212,22 +212,26 @@ module operand_fetch #(
     endcase
   end
 
-  // normalization, sat16(rsh(x, h))
-  function automatic logic [15:0] normalize(input logic [31:0] x, input logic [6:0] shift,
+  // normalization, sat16(rsh(x, h)), with the shifter amount h + 15 formed from the static shifts
+  function automatic logic [5:0] amount_of(input logic [6:0] shift);
+    logic signed [7:0] amount;
+    logic [5:0]        result;
+    amount = 8'($signed(shift)) + 8'sd15;
+    if (amount < 8'sd0) begin
+      result = 6'd0;
+    end else if (amount > 8'sd47) begin
+      result = 6'd47;
+    end else begin
+      result = amount[5:0];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [15:0] normalize(input logic [31:0] x, input logic [5:0] amount,
                                             input logic zero);
-    logic signed [7:0]  amount_signed;
-    logic [5:0]         amount;
     logic signed [47:0] shifted;
     logic signed [47:0] rounded;
     logic [15:0]        result;
-    amount_signed = 8'($signed(shift)) + 8'sd15;
-    if (amount_signed < 8'sd0) begin
-      amount = 6'd0;
-    end else if (amount_signed > 8'sd47) begin
-      amount = 6'd47;
-    end else begin
-      amount = amount_signed[5:0];
-    end
     shifted = $signed({x, 16'd0}) >>> amount;
     rounded = (shifted + 48'sd1) >>> 1;
     if (zero) begin
@@ -242,14 +246,14 @@ module operand_fetch #(
     return result;
   endfunction
 
-  logic [6:0]  shift;
+  logic [5:0]  amount;
   logic        zero;
   logic [31:0] half_word;
   logic [31:0] part_re;
   logic [31:0] part_im;
   logic [31:0] push_data;
 
-  assign shift = meta3_speech ? speech_norm_shift : noise_norm_shift;
+  assign amount = meta3_speech ? amount_of(speech_norm_shift) : amount_of(noise_norm_shift);
   assign zero = meta3_speech ? speech_zero : noise_zero;
 
   always_comb begin
@@ -268,7 +272,7 @@ module operand_fetch #(
     if (meta3_kind == KIND_RAW) begin
       push_data = half_word;
     end else begin
-      push_data = {normalize(part_im, shift, zero), normalize(part_re, shift, zero)};
+      push_data = {normalize(part_im, amount, zero), normalize(part_re, amount, zero)};
     end
   end
 

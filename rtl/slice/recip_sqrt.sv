@@ -21,7 +21,7 @@ module recip_sqrt (
   logic [19:0] remainder;
   logic [21:0] remainder_shifted;
   logic [19:0] trial;
-  logic [21:0] remainder_next;
+  logic [19:0] remainder_next;
   logic        root_bit;
   logic        sqrt_enable;
   logic        sqrt_clk;
@@ -78,8 +78,8 @@ module recip_sqrt (
   // square root, two radicand bits per cycle
   assign remainder_shifted = {remainder, radicand[35:34]};
   assign trial = {root, 2'b01};
-  assign remainder_next = remainder_shifted - {2'b00, trial};
-  assign root_bit = ~remainder_next[21];
+  assign root_bit = (remainder_shifted >= {2'b00, trial});
+  assign remainder_next = remainder_shifted[19:0] - trial;
   assign sqrt_enable = sqrt_start | sqrt_active;
 
   clock_gate u_sqrt_gate (
@@ -96,7 +96,7 @@ module recip_sqrt (
       root <= 18'd0;
     end else begin
       radicand <= {radicand[33:0], 2'b00};
-      remainder <= root_bit ? remainder_next[19:0] : remainder_shifted[19:0];
+      remainder <= root_bit ? remainder_next : remainder_shifted[19:0];
       root <= {root[16:0], root_bit};
     end
   end

@@ -14,8 +14,7 @@ module scratch (
   input  logic [31:0]  write_data,
   input  logic         copy_enable,
   input  logic [2:0]   copy_address,
-  input  logic [31:0]  copy_data,
-  input  logic         set_e0
+  input  logic [31:0]  copy_data
 );
 
   localparam logic [1:0] BANK_L = 2'd0;
@@ -83,17 +82,18 @@ module scratch (
     assign yc_word[w] = value;
   end
 
-  // vector
+  // vector; copies (stage 2) and results (stage 6) never meet
+  logic [31:0] v_input;
+
+  assign v_input = copy_enable ? copy_data : write_data;
+
   for (genvar w = 0; w < 8; w++) begin : g_v
-    logic copy_hit;
-    logic write_hit;
     logic enable;
     logic gated_clk;
     logic [31:0] value;
 
-    assign copy_hit = copy_enable && (copy_address == 3'(w));
-    assign write_hit = write_enable && (write_bank == BANK_V) && (write_address[2:0] == 3'(w));
-    assign enable = copy_hit | write_hit | set_e0;
+    assign enable = (copy_enable && (copy_address == 3'(w))) ||
+                    (write_enable && (write_bank == BANK_V) && (write_address[2:0] == 3'(w)));
 
     clock_gate u_gate (
       .clk         (clk),
@@ -103,13 +103,7 @@ module scratch (
     );
 
     always_ff @(posedge gated_clk) begin
-      if (copy_hit) begin
-        value <= copy_data;
-      end else if (write_hit) begin
-        value <= write_data;
-      end else begin
-        value <= (w == 0) ? 32'd16384 : 32'd0;
-      end
+      value <= v_input;
     end
 
     assign v_word[w] = value;

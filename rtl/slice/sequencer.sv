@@ -1,6 +1,7 @@
 module sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // packet from link_rx
   input  logic        init_done,
@@ -46,22 +47,21 @@ module sequencer (
   input  logic [39:0] accumulator_re,
   input  logic [5:0]  group_bits,
   input  logic        group_nonzero,
-  input  logic [2:0]  pending_write,
-  input  logic [2:0]  pending_e0,
-  input  logic [5:0]  pending_bank,
-  input  logic [17:0] pending_address,
+  input  logic [3:0]  pending_write,
+  input  logic [7:0]  pending_bank,
+  input  logic [23:0] pending_address,
 
   // operation to stage 1
   output logic        op_mac,
   output logic        op_scale,
   output logic        op_copy,
-  output logic        op_e0,
   output logic        op_pop,
   output logic [3:0]  op_a_src,
-  output logic [5:0]  op_a_address,
+  output logic [5:0]  op_l_address,
+  output logic [5:0]  op_yc_address,
+  output logic [2:0]  op_v_address,
   output logic        op_conj_a,
   output logic [2:0]  op_b_src,
-  output logic [5:0]  op_b_address,
   output logic        op_conj_b,
   output logic [15:0] op_scalar,
   output logic [5:0]  op_amount,
@@ -73,7 +73,6 @@ module sequencer (
   output logic [2:0]  op_capture,
   output logic        op_readout_group,
   output logic [5:0]  op_readout_shift,
-  output logic        op_readout_wide,
   output logic [1:0]  op_write_bank,
   output logic [5:0]  op_write_address
 );
@@ -116,6 +115,7 @@ module sequencer (
   localparam logic [3:0] SRC_ROOT_HIGH = 4'd6;
   localparam logic [3:0] SRC_ROOT_LOW = 4'd7;
   localparam logic [3:0] SRC_DELTA = 4'd8;
+  localparam logic [3:0] SRC_ONE = 4'd9;
 
   localparam logic [2:0] B_V = 3'd0;
   localparam logic [2:0] B_YC = 3'd1;
@@ -148,6 +148,7 @@ module sequencer (
   localparam logic [2:0] F_CD = 3'd4;
   localparam logic [2:0] F_BACK = 3'd5;
   localparam logic [2:0] F_G = 3'd6;
+  localparam logic [2:0] F_V = 3'd7;
 
   localparam logic [2:0] E_ZERO = 3'd0;
   localparam logic [2:0] E_Y = 3'd1;
@@ -159,9 +160,10 @@ module sequencer (
   localparam logic [2:0] O_ZERO = 3'd0;
   localparam logic [2:0] O_ONE = 3'd1;
   localparam logic [2:0] O_TWO = 3'd2;
-  localparam logic [2:0] O_LOAD = 3'd3;
-  localparam logic [2:0] O_DIVIDE = 3'd4;
+  localparam logic [2:0] O_FIFTEEN = 3'd3;
+  localparam logic [2:0] O_NORM = 3'd4;
   localparam logic [2:0] O_GROUP = 3'd5;
+  localparam logic [2:0] O_GROUP_BACK = 3'd6;
 
   function automatic logic [5:0] triangle(input logic [2:0] row, input logic [2:0] column);
     logic [5:0] base;
@@ -220,7 +222,6 @@ module sequencer (
   logic          gen_mac;
   logic          gen_scale;
   logic          gen_copy;
-  logic          gen_e0;
   logic          gen_store;
   logic          gen_load;
   logic [3:0]    gen_a_src;
@@ -267,7 +268,6 @@ module sequencer (
     gen_mac = 1'b0;
     gen_scale = 1'b0;
     gen_copy = 1'b0;
-    gen_e0 = 1'b0;
     gen_store = 1'b0;
     gen_load = 1'b0;
     gen_a_src = SRC_L;
@@ -347,7 +347,7 @@ module sequencer (
           gen_f_select = F_Y;
           if (term == 4'd0) begin
             gen_a_src = SRC_FIFO;
-            gen_o_select = O_LOAD;
+            gen_o_select = O_FIFTEEN;
           end else begin
             gen_b_src = B_YC;
             gen_b_triangle = 1'b1;
@@ -368,7 +368,7 @@ module sequencer (
             gen_conj_a = 1'b1;
             gen_e_select = E_Y;
             gen_e_index = member;
-            gen_o_select = O_LOAD;
+            gen_o_select = O_FIFTEEN;
           end else begin
             gen_b_src = B_YC;
             gen_b_triangle = 1'b1;
@@ -402,7 +402,7 @@ module sequencer (
             gen_conj_a = 1'b1;
             gen_e_select = E_Y;
             gen_e_index = group;
-            gen_o_select = O_LOAD;
+            gen_o_select = O_FIFTEEN;
           end else begin
             gen_b_src = B_YC;
             gen_b_triangle = 1'b1;
@@ -455,12 +455,18 @@ module sequencer (
           last_term = (term_low == 3'd7 - group);
           last_member = 1'b1;
           gen_f_select = F_BACK;
+          // row 7 starts from F = ev - 15, so its load is not shifted
           if (term == 4'd0) begin
             gen_a_src = SRC_V;
             gen_a_triangle = 1'b0;
             gen_a_column = group;
-            gen_e_select = E_V;
-            gen_o_select = O_LOAD;
+            if (group == 3'd7) begin
+              gen_f_select = F_ZERO;
+              gen_o_select = O_ZERO;
+            end else begin
+              gen_e_select = E_V;
+              gen_o_select = O_FIFTEEN;
+            end
           end else begin
             gen_a_row = group_plus_term;
             gen_a_column = group;
@@ -542,7 +548,7 @@ module sequencer (
       gen_valid = 1'b1;
       gen_a_src = SRC_GROUP;
       gen_scalar_select = SCALAR_ROW_DM;
-      gen_o_select = O_DIVIDE;
+      gen_o_select = O_FIFTEEN;
       case (phase)
 
         // L_ij from the column group, then L_jj from the square root
@@ -591,12 +597,15 @@ module sequencer (
           gen_a_src = SRC_FIFO;
         end
 
+        // an all-zero group reads out as zeros; e0 then only needs 1.0 written over member 0
         P_WARM, P_ITERATE: begin
-          last_member = (member == 3'd7) || group_zero;
-          gen_scale = !group_zero;
-          gen_e0 = group_zero;
+          last_member = (member == 3'd7);
           gen_scalar_select = SCALAR_UNIT;
           gen_o_select = O_ZERO;
+          if (group_zero && member == 3'd0) begin
+            gen_a_src = SRC_ONE;
+            gen_scalar_select = SCALAR_LOAD;
+          end
         end
 
         P_BACK: begin
@@ -624,13 +633,15 @@ module sequencer (
           gen_a_triangle = 1'b0;
           gen_a_column = member;
           gen_scalar_select = SCALAR_DM;
-          gen_o_select = O_GROUP;
+          gen_o_select = O_NORM;
         end
 
+        // n2 = 0 leaves an all-zero vector, so e0 is one write
         P_UNIT: begin
           last_member = 1'b1;
-          gen_scale = 1'b0;
-          gen_e0 = 1'b1;
+          gen_a_src = SRC_ONE;
+          gen_scalar_select = SCALAR_LOAD;
+          gen_o_select = O_ZERO;
         end
 
         P_STORE: begin
@@ -686,26 +697,34 @@ module sequencer (
   assign gen_write_address = gen_write_triangle ? triangle(gen_write_row, gen_write_column)
                                                 : {3'd0, gen_write_column};
 
-  // shift amounts and new exponents share one adder, F - E + O
+  // end of a group: the lane's group magnitude and scalar captures have settled
+  logic wait_done;
+  logic group_end;
+
+  assign wait_done = (group_wait == 3'd0) && !(phase == P_CHOLESKY && recip_sqrt_busy);
+  assign group_end = (step == S_WAIT) && wait_done;
+
+  // shift amounts (for the operation in stage 1) and new exponents (at the end of a group, when stage 1 is
+  // empty) share one adder, F - E + O
   logic [EW-1:0] f_operand;
   logic [EW-1:0] e_operand;
   logic [EW-1:0] o_operand;
   logic [EW-1:0] exponent_sum;
-  logic [5:0]    gen_amount;
   logic [2:0]    f_select;
   logic [2:0]    e_select;
   logic [2:0]    e_index;
   logic [2:0]    o_select;
-  logic          update;
-
-  assign update = (step == S_WAIT);
+  logic [2:0]    op_f_select;
+  logic [2:0]    op_e_select;
+  logic [2:0]    op_e_index;
+  logic [2:0]    op_o_select;
 
   always_comb begin
-    f_select = gen_f_select;
-    e_select = gen_e_select;
-    e_index = gen_e_index;
-    o_select = gen_o_select;
-    if (update) begin
+    f_select = op_f_select;
+    e_select = op_e_select;
+    e_index = op_e_index;
+    o_select = op_o_select;
+    if (group_end) begin
       e_select = E_N;
       e_index = group;
       o_select = O_GROUP;
@@ -713,7 +732,10 @@ module sequencer (
         P_Y:          f_select = F_Y;
         P_C_OFF:      f_select = F_C;
         P_C_DIAGONAL: f_select = F_DIAGONAL;
-        P_BACK:       f_select = F_BACK;
+        P_BACK: begin
+          f_select = (group == 3'd7) ? F_V : F_BACK;
+          o_select = (group == 3'd7) ? O_GROUP_BACK : O_GROUP;
+        end
         default: begin
           f_select = F_ZERO;
           e_select = E_ZERO;
@@ -728,6 +750,7 @@ module sequencer (
       F_CD:       f_operand = f_cd;
       F_BACK:     f_operand = f_back;
       F_G:        f_operand = exponent_g;
+      F_V:        f_operand = exponent_v;
       default:    f_operand = '0;
     endcase
 
@@ -741,22 +764,23 @@ module sequencer (
     endcase
 
     case (o_select)
-      O_ONE:    o_operand = EW'(1);
-      O_TWO:    o_operand = EW'(2);
-      O_LOAD:   o_operand = EW'(15);
-      O_DIVIDE: o_operand = EW'(15);
-      O_GROUP:  o_operand = update ? (EW'(group_bits) - EW'(15)) : EW'(recip_n + 6'd1);
-      default:  o_operand = '0;
+      O_ONE:        o_operand = EW'(1);
+      O_TWO:        o_operand = EW'(2);
+      O_FIFTEEN:    o_operand = EW'(15);
+      O_NORM:       o_operand = EW'(recip_n + 6'd1);
+      O_GROUP:      o_operand = EW'(group_bits) - EW'(15);
+      O_GROUP_BACK: o_operand = EW'(group_bits) - EW'(30);
+      default:      o_operand = '0;
     endcase
 
     exponent_sum = f_operand - e_operand + o_operand;
 
     if (exponent_sum[EW-1]) begin
-      gen_amount = 6'd0;
+      op_amount = 6'd0;
     end else if (exponent_sum > EW'(63)) begin
-      gen_amount = 6'd63;
+      op_amount = 6'd63;
     end else begin
-      gen_amount = exponent_sum[5:0];
+      op_amount = exponent_sum[5:0];
     end
   end
 
@@ -772,11 +796,10 @@ module sequencer (
     endcase
   end
 
-  // interlocks: a read waits for a write still in stages 1 to 4
-  logic [3:0]  write_valid;
-  logic [3:0]  write_e0;
-  logic [1:0]  write_bank [4];
-  logic [5:0]  write_address [4];
+  // interlocks: a read waits for a write still in stages 1 to 5
+  logic [4:0]  write_valid;
+  logic [1:0]  write_bank [5];
+  logic [5:0]  write_address [5];
   logic        reads_a;
   logic [1:0]  read_a_bank;
   logic        reads_b;
@@ -789,10 +812,9 @@ module sequencer (
 
   always_comb begin
     write_valid = {pending_write, op_scale};
-    write_e0 = {pending_e0, op_e0};
     write_bank[0] = op_write_bank;
     write_address[0] = op_write_address;
-    for (int s = 1; s < 4; s++) begin
+    for (int s = 1; s < 5; s++) begin
       write_bank[s] = pending_bank[2 * (s - 1) +: 2];
       write_address[s] = pending_address[6 * (s - 1) +: 6];
     end
@@ -804,8 +826,11 @@ module sequencer (
     reads_gain = (gen_mac || gen_scale) && (gen_b_src == B_GAIN);
     reads_vector = gen_store || gen_load;
 
-    hazard = 1'b0;
-    for (int s = 0; s < 4; s++) begin
+    // a copy writes the vector at the end of stage 2
+    hazard = op_copy && ((reads_a && read_a_bank == BANK_V && op_write_address == gen_a_address) ||
+                         (reads_b && read_b_bank == BANK_V && op_write_address == gen_b_address) ||
+                         reads_vector);
+    for (int s = 0; s < 5; s++) begin
       if (write_valid[s]) begin
         if (reads_a && write_bank[s] == read_a_bank && write_address[s] == gen_a_address) begin
           hazard = 1'b1;
@@ -820,20 +845,11 @@ module sequencer (
           hazard = 1'b1;
         end
       end
-      if (write_e0[s] && ((reads_a && read_a_bank == BANK_V) || (reads_b && read_b_bank == BANK_V) ||
-                          reads_vector)) begin
-        hazard = 1'b1;
-      end
     end
 
     fifo_stall = (gen_mac || gen_copy) && (gen_a_src == SRC_FIFO) && !fifo_ready;
     issue = gen_valid && !hazard && !fifo_stall;
   end
-
-  // end of a group: the lane's group magnitude and scalar captures have settled
-  logic wait_done;
-
-  assign wait_done = (group_wait == 3'd0) && !(phase == P_CHOLESKY && recip_sqrt_busy);
 
   // packet header
   always_ff @(posedge clk or negedge rst_n) begin
@@ -903,7 +919,7 @@ module sequencer (
                 member <= member + 3'd1;
               end else begin
                 member <= 3'd0;
-                group_wait <= 3'd6;
+                group_wait <= 3'd7;
                 if (phase == P_BAN_A) begin
                   phase <= P_BAN_B;
                 end else begin
@@ -1067,69 +1083,223 @@ module sequencer (
 
   assign tx_flags = {5'd0, gain_unit, zero_vector, pivot_clamp};
 
-  // exponent bookkeeping at the end of each group
+  // exponent bookkeeping: the new exponent is registered at the end of a group and applied one cycle later,
+  // before the next group can read it
+  logic          apply;
+  logic [EW-1:0] new_exponent;
   logic [EW-1:0] less_15;
+  logic [EW-1:0] f_c_less_15;
   logic [EW-1:0] max_first;
   logic [EW-1:0] max_second;
-  logic [EW-1:0] max_diagonal;
+  logic [EW-1:0] max_less_15;
   logic [EW-1:0] first_operand;
+  logic          write_y;
+  logic          write_c;
+  logic          write_d;
+  logic          write_row;
+  logic          y_end;
+  logic          cholesky_end;
+  logic [EW-1:0] y0_less_15;
 
-  assign less_15 = ((phase == P_ITERATE) ? exponent_v : exponent_y[group]) - EW'(15);
-  assign first_operand = (phase == P_Y) ? f_y : (phase == P_BACK) ? f_back : f_c;
-  assign max_first = emax(first_operand, exponent_sum);
-  assign max_second = emax((phase == P_BACK) ? exponent_g : f_cd, exponent_sum);
-  assign max_diagonal = emax(less_15, exponent_sum);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply <= 1'b0;
+    end else begin
+      apply <= group_end && (phase == P_Y || phase == P_C_OFF || phase == P_C_DIAGONAL || phase == P_WARM ||
+                             phase == P_ITERATE || phase == P_BACK);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (update && wait_done) begin
-      case (phase)
-        P_CHOLESKY: begin
-          shift_n[group] <= recip_n[3:0];
-          row_dm[group] <= recip_dm;
-        end
-        P_Y: begin
-          exponent_y[group] <= exponent_sum;
-          f_y <= max_first;
-        end
-        // the next off-diagonal row takes eY_i - 15 too; the diagonal of this row takes max(eY_i - 15, eC_i)
-        P_C_OFF: begin
-          exponent_c[group] <= exponent_sum;
-          f_diagonal <= max_diagonal;
-          f_c <= emax(f_c, max_diagonal);
-          f_cd <= max_second;
-        end
-        P_C_DIAGONAL: begin
-          exponent_d[group] <= exponent_sum;
-          f_c <= max_first;
-          f_cd <= (group == 3'd0) ? exponent_sum : max_second;
-        end
-        P_WARM: begin
-          exponent_v <= group_nonzero ? exponent_sum : '0;
-        end
-        P_ITERATE: begin
-          exponent_v <= group_nonzero ? (f_cd + exponent_v + exponent_sum) : '0;
-        end
-        P_BACK: begin
-          exponent_y[group] <= exponent_sum;
-          f_back <= max_first;
-          exponent_g <= (group == 3'd7) ? exponent_sum : max_second;
-        end
-        default: begin
-        end
-      endcase
+    if (group_end) begin
+      new_exponent <= exponent_sum;
+      less_15 <= ((phase == P_BACK) ? exponent_v : exponent_y[group]) - EW'(15);
+      f_c_less_15 <= emax(f_c, exponent_y[group] - EW'(15));
+    end
+  end
+
+  assign first_operand = (phase == P_Y) ? f_y : (phase == P_BACK) ? f_back : f_c;
+  assign max_first = emax(first_operand, new_exponent);
+  assign max_second = emax((phase == P_BACK) ? exponent_g : f_cd, new_exponent);
+  assign max_less_15 = emax(less_15, new_exponent);
+
+  assign write_y = apply && (phase == P_Y || phase == P_BACK);
+  assign write_c = apply && (phase == P_C_OFF);
+  assign write_d = apply && (phase == P_C_DIAGONAL);
+  assign write_row = group_end && (phase == P_CHOLESKY);
+  assign y_end = (step == S_SCALE) && issue && last_member && (phase == P_Y) && (group == 3'd7);
+  assign cholesky_end = (step == S_SCALE) && issue && last_member && (phase == P_CHOLESKY) &&
+                        (group == 3'd7);
+  assign y0_less_15 = exponent_y[0] - EW'(15);
+
+  for (genvar r = 0; r < 8; r++) begin : g_row
+    logic          y_clk;
+    logic          d_clk;
+    logic          row_clk;
+    logic [EW-1:0] y_value;
+    logic [EW-1:0] d_value;
+    logic [3:0]    n_value;
+    logic [14:0]   dm_value;
+
+    clock_gate u_y_gate (
+      .clk         (clk),
+      .enable      (write_y && (group == 3'(r))),
+      .test_enable (scan_en),
+      .gated_clk   (y_clk)
+    );
+
+    clock_gate u_d_gate (
+      .clk         (clk),
+      .enable      (write_d && (group == 3'(r))),
+      .test_enable (scan_en),
+      .gated_clk   (d_clk)
+    );
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (write_row && (group == 3'(r))),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge y_clk) begin
+      y_value <= new_exponent;
     end
 
-    // row 0 of C has no off-diagonal part, and the back substitution starts from ev - 15
-    if (step == S_SCALE && issue && last_member && phase == P_Y && group == 3'd7) begin
-      f_c <= exponent_y[0] - EW'(15);
-      f_diagonal <= exponent_y[0] - EW'(15);
+    always_ff @(posedge d_clk) begin
+      d_value <= new_exponent;
     end
-    if (step == S_SCALE && issue && last_member && phase == P_ITERATE && iteration == iterations_m1) begin
-      f_back <= less_15;
+
+    always_ff @(posedge row_clk) begin
+      n_value <= recip_n[3:0];
+      dm_value <= recip_dm;
     end
-    if (step == S_SCALE && issue && last_member && phase == P_CHOLESKY && group == 3'd7) begin
-      f_y <= -EW'(15);
+
+    assign exponent_y[r] = y_value;
+    assign exponent_d[r] = d_value;
+    assign shift_n[r] = n_value;
+    assign row_dm[r] = dm_value;
+  end
+
+  // off-diagonal exponents of C, rows 1 to 7
+  assign exponent_c[0] = '0;
+
+  for (genvar r = 1; r < 8; r++) begin : g_c_row
+    logic          c_clk;
+    logic [EW-1:0] c_value;
+
+    clock_gate u_c_gate (
+      .clk         (clk),
+      .enable      (write_c && (group == 3'(r))),
+      .test_enable (scan_en),
+      .gated_clk   (c_clk)
+    );
+
+    always_ff @(posedge c_clk) begin
+      c_value <= new_exponent;
     end
+
+    assign exponent_c[r] = c_value;
+  end
+
+  // running maxima
+  logic f_y_clk;
+  logic f_c_clk;
+  logic f_diagonal_clk;
+  logic f_cd_clk;
+  logic f_back_clk;
+  logic exponent_v_clk;
+  logic exponent_g_clk;
+
+  clock_gate u_f_y_gate (
+    .clk         (clk),
+    .enable      ((apply && phase == P_Y) || cholesky_end),
+    .test_enable (scan_en),
+    .gated_clk   (f_y_clk)
+  );
+
+  always_ff @(posedge f_y_clk) begin
+    f_y <= cholesky_end ? -EW'(15) : max_first;
+  end
+
+  // the next off-diagonal row takes eY_i - 15 too; row 0 of C has no off-diagonal part
+  clock_gate u_f_c_gate (
+    .clk         (clk),
+    .enable      ((apply && (phase == P_C_OFF || phase == P_C_DIAGONAL)) || y_end),
+    .test_enable (scan_en),
+    .gated_clk   (f_c_clk)
+  );
+
+  always_ff @(posedge f_c_clk) begin
+    if (y_end) begin
+      f_c <= y0_less_15;
+    end else if (phase == P_C_OFF) begin
+      f_c <= emax(f_c_less_15, new_exponent);
+    end else begin
+      f_c <= max_first;
+    end
+  end
+
+  clock_gate u_f_diagonal_gate (
+    .clk         (clk),
+    .enable      ((apply && phase == P_C_OFF) || y_end),
+    .test_enable (scan_en),
+    .gated_clk   (f_diagonal_clk)
+  );
+
+  always_ff @(posedge f_diagonal_clk) begin
+    f_diagonal <= y_end ? y0_less_15 : max_less_15;
+  end
+
+  clock_gate u_f_cd_gate (
+    .clk         (clk),
+    .enable      (apply && (phase == P_C_OFF || phase == P_C_DIAGONAL)),
+    .test_enable (scan_en),
+    .gated_clk   (f_cd_clk)
+  );
+
+  always_ff @(posedge f_cd_clk) begin
+    f_cd <= (phase == P_C_DIAGONAL && group == 3'd0) ? new_exponent : max_second;
+  end
+
+  // the back substitution starts from F = ev - 15
+  clock_gate u_f_back_gate (
+    .clk         (clk),
+    .enable      (apply && phase == P_BACK),
+    .test_enable (scan_en),
+    .gated_clk   (f_back_clk)
+  );
+
+  always_ff @(posedge f_back_clk) begin
+    f_back <= (group == 3'd7) ? max_less_15 : max_first;
+  end
+
+  clock_gate u_exponent_v_gate (
+    .clk         (clk),
+    .enable      (apply && (phase == P_WARM || phase == P_ITERATE)),
+    .test_enable (scan_en),
+    .gated_clk   (exponent_v_clk)
+  );
+
+  always_ff @(posedge exponent_v_clk) begin
+    if (group_zero) begin
+      exponent_v <= '0;
+    end else if (phase == P_WARM) begin
+      exponent_v <= new_exponent;
+    end else begin
+      exponent_v <= f_cd + exponent_v + new_exponent;
+    end
+  end
+
+  clock_gate u_exponent_g_gate (
+    .clk         (clk),
+    .enable      (apply && phase == P_BACK),
+    .test_enable (scan_en),
+    .gated_clk   (exponent_g_clk)
+  );
+
+  always_ff @(posedge exponent_g_clk) begin
+    exponent_g <= (group == 3'd7) ? new_exponent : max_second;
   end
 
   // scalar captures start the square root and reciprocal
@@ -1196,26 +1366,28 @@ module sequencer (
       op_mac <= 1'b0;
       op_scale <= 1'b0;
       op_copy <= 1'b0;
-      op_e0 <= 1'b0;
       op_pop <= 1'b0;
     end else begin
       op_mac <= issue && gen_mac;
       op_scale <= issue && gen_scale;
       op_copy <= issue && gen_copy;
-      op_e0 <= issue && gen_e0;
       op_pop <= issue && (gen_mac || gen_copy) && (gen_a_src == SRC_FIFO);
     end
   end
 
   always_ff @(posedge clk) begin
     op_a_src <= gen_a_src;
-    op_a_address <= gen_a_address;
+    op_l_address <= gen_a_address;
+    op_yc_address <= (gen_a_src == SRC_YC) ? gen_a_address : gen_b_address;
+    op_v_address <= (gen_a_src == SRC_V) ? gen_a_address[2:0] : gen_b_address[2:0];
     op_conj_a <= gen_conj_a;
     op_b_src <= gen_b_src;
-    op_b_address <= gen_b_address;
     op_conj_b <= gen_conj_b;
     op_scalar <= gen_scalar;
-    op_amount <= gen_amount;
+    op_f_select <= gen_f_select;
+    op_e_select <= gen_e_select;
+    op_e_index <= gen_e_index;
+    op_o_select <= gen_o_select;
     op_first <= (term == 4'd0);
     op_last <= last_term;
     op_subtract <= gen_subtract;
@@ -1224,9 +1396,8 @@ module sequencer (
     op_capture <= gen_capture;
     op_readout_group <= gen_readout_group;
     op_readout_shift <= recip_n + 6'd15;
-    op_readout_wide <= !gen_readout_group;
     op_write_bank <= gen_write_bank;
-    op_write_address <= (gen_copy) ? {3'd0, gen_write_column} : gen_write_address;
+    op_write_address <= gen_write_address;
   end
 
 endmodule
