@@ -9,7 +9,8 @@
     "rtl/slice/bf_slice.sv",
     "rtl/slice/bit_length.sv",
     "rtl/slice/booth_multiplier.sv",
-    "rtl/slice/cov_lane.sv",
+    "rtl/slice/cov_datapath.sv",
+    "rtl/slice/cov_exponent.sv",
     "rtl/slice/cov_update.sv",
     "rtl/slice/engine.sv",
     "rtl/slice/link_rx.sv",

@@ -35,25 +35,26 @@ module cov_update (
   output logic [63:0]        init_w_write_data
 );
 
-  // the diagonal words are read in steps 0 to 3, then word k is read in step MainRead + 2k and
-  // written in step FirstWrite + 2k, so reads and writes take alternate cycles
+  // the diagonal words are read in steps 0 to 3, then word k is read in step MainRead + 4k and
+  // written in step FirstWrite + 4k, and the lane takes the noise and speech parts of the word in
+  // the four cycles between
   localparam int MainRead = 7;
-  localparam int FirstWrite = MainRead + 9;
-  localparam int LastWrite = FirstWrite + 62;
-  localparam int IndexStep = MainRead - 1;
+  localparam int FirstWrite = MainRead + 11;
+  localparam int LastWrite = FirstWrite + 124;
+  localparam int IndexStep = MainRead - 3;
   localparam int TagStep = MainRead + 2;
 
   logic               exponent_clk;
   logic signed [8:0]  power_exponent;
   logic [5:0]         power_length;
 
-  logic [6:0]         step;
+  logic [7:0]         step;
   logic               running;
-  logic [6:0]         next_step;
-  logic [6:0]         read_offset;
-  logic [6:0]         write_offset;
-  logic [6:0]         index_offset;
-  logic [6:0]         tag_offset;
+  logic [7:0]         next_step;
+  logic [7:0]         read_offset;
+  logic [7:0]         write_offset;
+  logic [7:0]         index_offset;
+  logic [7:0]         tag_offset;
   logic               scan_read;
   logic               main_read;
   logic               main_write;
@@ -63,13 +64,16 @@ module cov_update (
   logic               request_enable;
   logic               request_write;
   logic [4:0]         request_entry;
-  logic [2:0]         first_index;
-  logic [2:0]         second_index;
-  logic               imaginary;
+  logic [1:0]         product_index;
+  logic [3:0]         left_index;
+  logic [3:0]         right_index;
+  logic               negate;
+  logic               second;
   logic               scan_word;
   logic               scan_first;
   logic               exponent_load;
   logic               tag_valid;
+  logic               tag_speech;
   logic               tag_part;
   logic               tag_diagonal;
   logic [2:0]         tag_index;
@@ -78,6 +82,16 @@ module cov_update (
   logic signed [32:0] product;
   logic [63:0]        noise_write_data;
   logic [63:0]        speech_write_data;
+  logic [7:0]         noise_exponent_bits;
+  logic [7:0]         speech_exponent_bits;
+  logic [6:0]         noise_r_amount;
+  logic [6:0]         noise_p_amount;
+  logic [6:0]         speech_r_amount;
+  logic [6:0]         speech_p_amount;
+  logic               noise_diagonal;
+  logic               speech_diagonal;
+  logic               diagonal_first;
+  logic [30:0]        diagonal_value;
 
   logic               init_active;
   logic [10:0]        init_count;
@@ -107,12 +121,12 @@ module cov_update (
   end
 
   // step counter
-  assign running = start || (busy && step != 7'(LastWrite));
-  assign next_step = start ? 7'd0 : step + 7'd1;
+  assign running = start || (busy && step != 8'(LastWrite));
+  assign next_step = start ? 8'd0 : step + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= 7'd0;
+      step <= 8'd0;
       busy <= 1'b0;
       done <= 1'b0;
     end else begin
@@ -120,19 +134,20 @@ module cov_update (
         step <= next_step;
       end
       busy <= running;
-      done <= busy && step == 7'(LastWrite);
+      done <= busy && step == 8'(LastWrite);
     end
   end
 
   // decode of the next step
-  assign read_offset = next_step - 7'(MainRead);
-  assign write_offset = next_step - 7'(FirstWrite);
-  assign index_offset = next_step - 7'(IndexStep);
-  assign tag_offset = next_step - 7'(TagStep);
-  assign scan_read = next_step < 7'd4;
-  assign main_read = !read_offset[6] && !read_offset[0];
-  assign main_write = !write_offset[6] && !write_offset[0];
-  assign pair_word = index_offset[5:1];
+  assign read_offset = next_step - 8'(MainRead);
+  assign write_offset = next_step - 8'(FirstWrite);
+  assign index_offset = next_step - 8'(IndexStep);
+  assign tag_offset = next_step - 8'(TagStep);
+  assign scan_read = next_step < 8'd4;
+  assign main_read = !read_offset[7] && read_offset[1:0] == 2'd0;
+  assign main_write = !write_offset[7] && write_offset[1:0] == 2'd0;
+  assign pair_word = index_offset[6:2];
+  assign product_index = index_offset[1:0];
 
   // upper entries in row order
   always_comb begin
@@ -165,7 +180,7 @@ module cov_update (
       5'd29: pair = {3'd5, 3'd6};
       5'd30: pair = {3'd5, 3'd7};
       5'd31: pair = {3'd6, 3'd7};
-      default: pair = {index_offset[2:0], index_offset[2:0]};
+      default: pair = {index_offset[3:2], product_index[1], index_offset[3:2], product_index[1]};
     endcase
   end
 
@@ -174,13 +189,15 @@ module cov_update (
       request_enable <= 1'b0;
       request_write <= 1'b0;
       request_entry <= 5'd0;
-      first_index <= 3'd0;
-      second_index <= 3'd0;
-      imaginary <= 1'b0;
+      left_index <= 4'd0;
+      right_index <= 4'd0;
+      negate <= 1'b0;
+      second <= 1'b0;
       scan_word <= 1'b0;
       scan_first <= 1'b0;
       exponent_load <= 1'b0;
       tag_valid <= 1'b0;
+      tag_speech <= 1'b0;
       tag_part <= 1'b0;
       tag_diagonal <= 1'b0;
       tag_index <= 3'd0;
@@ -190,89 +207,120 @@ module cov_update (
       request_enable <= running && (scan_read || main_read || main_write);
       request_write <= running && main_write;
       if (main_write) begin
-        request_entry <= write_offset[5:1];
+        request_entry <= write_offset[6:2];
       end else if (main_read) begin
-        request_entry <= read_offset[5:1];
+        request_entry <= read_offset[6:2];
       end else begin
         request_entry <= {3'd0, next_step[1:0]};
       end
 
-      // outer product operands, three steps ahead of the lanes
-      first_index <= pair[5:3];
-      second_index <= pair[2:0];
-      imaginary <= index_offset[0] && pair_word >= 5'd4;
+      // outer product operands, four products a word, five steps ahead of the lane
+      if (pair_word < 5'd4) begin
+        left_index <= {pair[5:3], product_index[0]};
+        right_index <= {pair[2:0], product_index[0]};
+      end else begin
+        left_index <= {pair[5:3], product_index[0] ^ product_index[1]};
+        right_index <= {pair[2:0], product_index[0]};
+      end
+      negate <= pair_word >= 5'd4 && product_index == 2'd3;
+      second <= product_index[0];
 
       // old diagonal scan and new exponent
-      scan_word <= running && next_step >= 7'd2 && next_step <= 7'd5;
-      scan_first <= running && next_step == 7'd2;
-      exponent_load <= running && next_step >= 7'd6 && next_step <= 7'd8;
+      scan_word <= running && next_step >= 8'd2 && next_step <= 8'd5;
+      scan_first <= running && next_step == 8'd2;
+      exponent_load <= running && next_step >= 8'd6 && next_step <= 8'd8;
 
       // lane tags
-      tag_valid <= running && !tag_offset[6];
-      tag_part <= tag_offset[0];
-      tag_diagonal <= tag_offset[5:3] == 3'd0;
-      tag_index <= tag_offset[2:0];
+      tag_valid <= running && !tag_offset[7];
+      tag_speech <= tag_offset[0];
+      tag_part <= tag_offset[1];
+      tag_diagonal <= tag_offset[6:4] == 3'd0;
+      tag_index <= tag_offset[3:1];
 
-      finish <= running && next_step == 7'(LastWrite);
+      finish <= running && next_step == 8'(LastWrite);
     end
   end
 
-  // outer products and lanes
+  // outer products, exponents and the shared lane
   outer_product u_outer_product (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .enable       (busy),
-    .vector       (vector),
-    .first_index  (first_index),
-    .second_index (second_index),
-    .imaginary    (imaginary),
-    .product      (product)
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .enable      (busy),
+    .vector      (vector),
+    .left_index  (left_index),
+    .right_index (right_index),
+    .negate      (negate),
+    .second      (second),
+    .product     (product)
   );
 
-  cov_lane u_noise_lane (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .weight          (~mask),
-    .shift           (noise_shift),
-    .read_data       (noise_read_data),
-    .product         (product),
-    .scan_word       (scan_word),
-    .scan_first      (scan_first),
-    .exponent_load   (exponent_load),
-    .power_exponent  (power_exponent),
-    .datapath_enable (busy),
-    .tag_valid       (tag_valid),
-    .tag_part        (tag_part),
-    .tag_diagonal    (tag_diagonal),
-    .tag_index       (tag_index),
-    .finish          (finish),
-    .write_data      (noise_write_data),
-    .norm_shift      (noise_norm_shift),
-    .zero            (noise_zero)
+  cov_exponent u_noise_exponent (
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .read_data         (noise_read_data),
+    .scan_word         (scan_word),
+    .scan_first        (scan_first),
+    .exponent_load     (exponent_load),
+    .power_exponent    (power_exponent),
+    .diagonal_valid    (noise_diagonal),
+    .diagonal_first    (diagonal_first),
+    .diagonal_value    (diagonal_value),
+    .finish            (finish),
+    .new_exponent_bits (noise_exponent_bits),
+    .r_amount          (noise_r_amount),
+    .p_amount          (noise_p_amount),
+    .norm_shift        (noise_norm_shift),
+    .zero              (noise_zero)
   );
 
-  cov_lane u_speech_lane (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .weight          (mask),
-    .shift           (speech_shift),
-    .read_data       (speech_read_data),
-    .product         (product),
-    .scan_word       (scan_word),
-    .scan_first      (scan_first),
-    .exponent_load   (exponent_load),
-    .power_exponent  (power_exponent),
-    .datapath_enable (busy),
-    .tag_valid       (tag_valid),
-    .tag_part        (tag_part),
-    .tag_diagonal    (tag_diagonal),
-    .tag_index       (tag_index),
-    .finish          (finish),
-    .write_data      (speech_write_data),
-    .norm_shift      (speech_norm_shift),
-    .zero            (speech_zero)
+  cov_exponent u_speech_exponent (
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .read_data         (speech_read_data),
+    .scan_word         (scan_word),
+    .scan_first        (scan_first),
+    .exponent_load     (exponent_load),
+    .power_exponent    (power_exponent),
+    .diagonal_valid    (speech_diagonal),
+    .diagonal_first    (diagonal_first),
+    .diagonal_value    (diagonal_value),
+    .finish            (finish),
+    .new_exponent_bits (speech_exponent_bits),
+    .r_amount          (speech_r_amount),
+    .p_amount          (speech_p_amount),
+    .norm_shift        (speech_norm_shift),
+    .zero              (speech_zero)
+  );
+
+  cov_datapath u_datapath (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .enable               (busy),
+    .noise_read_data      (noise_read_data),
+    .speech_read_data     (speech_read_data),
+    .product              (product),
+    .noise_r_amount       (noise_r_amount),
+    .noise_p_amount       (noise_p_amount),
+    .speech_r_amount      (speech_r_amount),
+    .speech_p_amount      (speech_p_amount),
+    .noise_weight         (~mask),
+    .speech_weight        (mask),
+    .noise_shift          (noise_shift),
+    .speech_shift         (speech_shift),
+    .noise_exponent_bits  (noise_exponent_bits),
+    .speech_exponent_bits (speech_exponent_bits),
+    .tag_valid            (tag_valid),
+    .tag_speech           (tag_speech),
+    .tag_part             (tag_part),
+    .tag_diagonal         (tag_diagonal),
+    .tag_index            (tag_index),
+    .noise_write_data     (noise_write_data),
+    .speech_write_data    (speech_write_data),
+    .noise_diagonal       (noise_diagonal),
+    .speech_diagonal      (speech_diagonal),
+    .diagonal_first       (diagonal_first),
+    .diagonal_value       (diagonal_value)
   );
 
   // initialization clears both covariance memories and writes e0 to every bin of the weights.

@@ -93,10 +93,11 @@ module operand_fetch #(
 
   // queue occupancy, with reads in flight counted as taken
   logic [COUNT_WIDTH-1:0] count;
-  logic [1:0]             in_flight;
+  logic [2:0]             in_flight;
   logic                   meta1_valid;
   logic                   meta2_valid;
   logic                   meta3_valid;
+  logic                   meta4_valid;
   logic [COUNT_WIDTH:0]   occupancy;
   logic                   select_hold;
   logic                   request;
@@ -104,11 +105,11 @@ module operand_fetch #(
   logic                   weight_request;
   logic                   last_entry;
 
-  assign in_flight = 2'(meta1_valid) + 2'(meta2_valid) + 2'(meta3_valid);
+  assign in_flight = 3'(meta1_valid) + 3'(meta2_valid) + 3'(meta3_valid) + 3'(meta4_valid);
   assign occupancy = (COUNT_WIDTH + 1)'(count) - (COUNT_WIDTH + 1)'(pop) + (COUNT_WIDTH + 1)'(in_flight);
 
   // the select input of the covariance port changes only with no read outstanding
-  assign select_hold = (kind != KIND_RAW) && (speech != eng_cov_select) && (in_flight != 2'd0);
+  assign select_hold = (kind != KIND_RAW) && (speech != eng_cov_select) && (in_flight != 3'd0);
   assign request = (stream != STREAM_IDLE) && !cov_busy && !store && !select_hold &&
                    (occupancy < (COUNT_WIDTH + 1)'(DEPTH));
   assign cov_request = request && (kind != KIND_RAW);
@@ -149,7 +150,7 @@ module operand_fetch #(
     end
   end
 
-  // memory requests and their descriptions, three cycles to the queue
+  // memory requests and their descriptions, four cycles to the queue
   logic [1:0] meta1_kind;
   logic       meta1_half;
   logic       meta1_speech;
@@ -171,6 +172,7 @@ module operand_fetch #(
       meta1_valid <= 1'b0;
       meta2_valid <= 1'b0;
       meta3_valid <= 1'b0;
+      meta4_valid <= 1'b0;
     end else begin
       eng_cov_enable <= cov_request;
       if (cov_request) begin
@@ -187,6 +189,7 @@ module operand_fetch #(
       meta1_valid <= request;
       meta2_valid <= meta1_valid;
       meta3_valid <= meta2_valid;
+      meta4_valid <= meta3_valid;
     end
   end
 
@@ -227,12 +230,13 @@ module operand_fetch #(
     return result;
   endfunction
 
-  function automatic logic [15:0] normalize(input logic [31:0] x, input logic [5:0] amount,
-                                            input logic zero);
-    logic signed [47:0] shifted;
+  function automatic logic signed [47:0] align(input logic [31:0] x, input logic [5:0] amount);
+    return $signed({x, 16'd0}) >>> amount;
+  endfunction
+
+  function automatic logic [15:0] round_saturate(input logic signed [47:0] shifted, input logic zero);
     logic signed [47:0] rounded;
     logic [15:0]        result;
-    shifted = $signed({x, 16'd0}) >>> amount;
     rounded = (shifted + 48'sd1) >>> 1;
     if (zero) begin
       result = 16'd0;
@@ -253,6 +257,13 @@ module operand_fetch #(
   logic [31:0] part_im;
   logic [31:0] push_data;
 
+  // stage 4 splits the alignment shift from the rounding
+  logic               meta4_raw;
+  logic               meta4_zero;
+  logic [31:0]        meta4_word;
+  logic signed [47:0] meta4_re;
+  logic signed [47:0] meta4_im;
+
   assign amount = meta3_speech ? amount_of(speech_norm_shift) : amount_of(noise_norm_shift);
   assign zero = meta3_speech ? speech_zero : noise_zero;
 
@@ -269,10 +280,21 @@ module operand_fetch #(
       part_re = eng_cov_read_data[31:0];
       part_im = eng_cov_read_data[63:32];
     end
-    if (meta3_kind == KIND_RAW) begin
-      push_data = half_word;
+  end
+
+  always_ff @(posedge clk) begin
+    meta4_raw <= (meta3_kind == KIND_RAW);
+    meta4_zero <= zero;
+    meta4_word <= half_word;
+    meta4_re <= align(part_re, amount);
+    meta4_im <= align(part_im, amount);
+  end
+
+  always_comb begin
+    if (meta4_raw) begin
+      push_data = meta4_word;
     end else begin
-      push_data = {normalize(part_im, amount, zero), normalize(part_re, amount, zero)};
+      push_data = {round_saturate(meta4_im, meta4_zero), round_saturate(meta4_re, meta4_zero)};
     end
   end
 
@@ -282,7 +304,7 @@ module operand_fetch #(
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   count_next;
 
-  assign count_next = count + COUNT_WIDTH'(meta3_valid) - COUNT_WIDTH'(pop);
+  assign count_next = count + COUNT_WIDTH'(meta4_valid) - COUNT_WIDTH'(pop);
   assign ready_next = (count_next != '0);
   assign head = entries[read_pointer];
 
@@ -293,7 +315,7 @@ module operand_fetch #(
       read_pointer <= '0;
     end else begin
       count <= count_next;
-      if (meta3_valid) begin
+      if (meta4_valid) begin
         write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
@@ -307,7 +329,7 @@ module operand_fetch #(
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (meta3_valid && (write_pointer == POINTER_WIDTH'(e))),
+      .enable      (meta4_valid && (write_pointer == POINTER_WIDTH'(e))),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );

@@ -3,23 +3,24 @@ module outer_product (
   input  logic               scan_en,
   input  logic               enable,
   input  logic [255:0]       vector,
-  input  logic [2:0]         first_index,
-  input  logic [2:0]         second_index,
-  input  logic               imaginary,
+  input  logic [3:0]         left_index,
+  input  logic [3:0]         right_index,
+  input  logic               negate,
+  input  logic               second,
   output logic signed [32:0] product
 );
 
   logic               pipe_clk;
-  logic [31:0]        first;
-  logic [31:0]        second;
-  logic signed [15:0] left_a;
-  logic signed [15:0] right_a;
-  logic signed [16:0] left_b;
-  logic signed [15:0] right_b;
-  logic signed [24:0] low_a;
-  logic signed [24:0] high_a;
-  logic signed [25:0] low_b;
-  logic signed [25:0] high_b;
+  logic signed [16:0] left;
+  logic signed [15:0] right;
+  logic               second_1;
+  logic               second_2;
+  logic               second_3;
+  logic signed [25:0] low;
+  logic signed [24:0] high;
+  logic signed [32:0] term;
+  logic signed [32:0] first_term;
+  logic               product_clk;
 
   clock_gate u_pipe_gate (
     .clk         (clk),
@@ -28,31 +29,44 @@ module outer_product (
     .gated_clk   (pipe_clk)
   );
 
-  assign first = vector[32*first_index +: 32];
-  assign second = vector[32*second_index +: 32];
-
-  // re = Ii Ij + Qi Qj, im = Qi Ij + (-Ii) Qj
+  // one 16x16 product a cycle and two of them summed into each part, re = Ii Ij + Qi Qj and
+  // im = Qi Ij + (-Ii) Qj, with each index selecting a mic and its I or Q half
   always_ff @(posedge pipe_clk) begin
-    left_a <= imaginary ? first[31:16] : first[15:0];
-    right_a <= second[15:0];
-    if (imaginary) begin
-      left_b <= -$signed(first[15:0]);
+    if (negate) begin
+      left <= -$signed(vector[16*left_index +: 16]);
     end else begin
-      left_b <= $signed(first[31:16]);
+      left <= $signed(vector[16*left_index +: 16]);
     end
-    right_b <= second[31:16];
-  end
-
-  // both products split on the bytes of the right operands
-  always_ff @(posedge pipe_clk) begin
-    low_a <= left_a * $signed({1'b0, right_a[7:0]});
-    high_a <= left_a * $signed(right_a[15:8]);
-    low_b <= left_b * $signed({1'b0, right_b[7:0]});
-    high_b <= left_b * $signed(right_b[15:8]);
+    right <= vector[16*right_index +: 16];
+    second_1 <= second;
   end
 
   always_ff @(posedge pipe_clk) begin
-    product <= low_a + low_b + ((high_a + high_b) <<< 8);
+    low <= left * $signed({1'b0, right[7:0]});
+    high <= left * $signed(right[15:8]);
+    second_2 <= second_1;
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    term <= low + (high <<< 8);
+    second_3 <= second_2;
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (!second_3) begin
+      first_term <= term;
+    end
+  end
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (enable && second_3),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product <= first_term + term;
   end
 
 endmodule

@@ -148,22 +148,18 @@ module sequencer (
   localparam logic [2:0] F_CD = 3'd4;
   localparam logic [2:0] F_BACK = 3'd5;
   localparam logic [2:0] F_G = 3'd6;
-  localparam logic [2:0] F_V = 3'd7;
 
   localparam logic [2:0] E_ZERO = 3'd0;
   localparam logic [2:0] E_Y = 3'd1;
   localparam logic [2:0] E_C = 3'd2;
   localparam logic [2:0] E_D = 3'd3;
   localparam logic [2:0] E_V = 3'd4;
-  localparam logic [2:0] E_N = 3'd5;
 
   localparam logic [2:0] O_ZERO = 3'd0;
   localparam logic [2:0] O_ONE = 3'd1;
   localparam logic [2:0] O_TWO = 3'd2;
   localparam logic [2:0] O_FIFTEEN = 3'd3;
   localparam logic [2:0] O_NORM = 3'd4;
-  localparam logic [2:0] O_GROUP = 3'd5;
-  localparam logic [2:0] O_GROUP_BACK = 3'd6;
 
   function automatic logic [5:0] triangle(input logic [2:0] row, input logic [2:0] column);
     logic [5:0] base;
@@ -704,72 +700,66 @@ module sequencer (
   assign wait_done = (group_wait == 3'd0) && !(phase == P_CHOLESKY && recip_sqrt_busy);
   assign group_end = (step == S_WAIT) && wait_done;
 
-  // shift amounts (for the operation in stage 1) and new exponents (at the end of a group, when stage 1 is
-  // empty) share one adder, F - E + O
+  // shift amount of the operation in stage 1, F - E + O
   logic [EW-1:0] f_operand;
   logic [EW-1:0] e_operand;
   logic [EW-1:0] o_operand;
   logic [EW-1:0] exponent_sum;
-  logic [2:0]    f_select;
-  logic [2:0]    e_select;
-  logic [2:0]    e_index;
-  logic [2:0]    o_select;
   logic [2:0]    op_f_select;
   logic [2:0]    op_e_select;
   logic [2:0]    op_e_index;
   logic [2:0]    op_o_select;
 
-  always_comb begin
-    f_select = op_f_select;
-    e_select = op_e_select;
-    e_index = op_e_index;
-    o_select = op_o_select;
-    if (group_end) begin
-      e_select = E_N;
-      e_index = group;
-      o_select = O_GROUP;
-      case (phase)
-        P_Y:          f_select = F_Y;
-        P_C_OFF:      f_select = F_C;
-        P_C_DIAGONAL: f_select = F_DIAGONAL;
-        P_BACK: begin
-          f_select = (group == 3'd7) ? F_V : F_BACK;
-          o_select = (group == 3'd7) ? O_GROUP_BACK : O_GROUP;
-        end
-        default: begin
-          f_select = F_ZERO;
-          e_select = E_ZERO;
-        end
-      endcase
-    end
+  // exponent of a finished group, F - n + bits - 15, on an adder of its own so that the end of a group does
+  // not reach the shift amount of the lane
+  logic [EW-1:0] group_f;
+  logic [EW-1:0] group_n;
+  logic [EW-1:0] group_o;
+  logic [EW-1:0] group_exponent;
 
-    case (f_select)
+  always_comb begin
+    group_n = EW'(shift_n[group]);
+    group_o = EW'(group_bits) - EW'(15);
+    case (phase)
+      P_Y:          group_f = f_y;
+      P_C_OFF:      group_f = f_c;
+      P_C_DIAGONAL: group_f = f_diagonal;
+      P_BACK: begin
+        group_f = (group == 3'd7) ? exponent_v : f_back;
+        group_o = (group == 3'd7) ? EW'(group_bits) - EW'(30) : EW'(group_bits) - EW'(15);
+      end
+      default: begin
+        group_f = '0;
+        group_n = '0;
+      end
+    endcase
+    group_exponent = group_f - group_n + group_o;
+  end
+
+  always_comb begin
+    case (op_f_select)
       F_Y:        f_operand = f_y;
       F_C:        f_operand = f_c;
       F_DIAGONAL: f_operand = f_diagonal;
       F_CD:       f_operand = f_cd;
       F_BACK:     f_operand = f_back;
       F_G:        f_operand = exponent_g;
-      F_V:        f_operand = exponent_v;
       default:    f_operand = '0;
     endcase
 
-    case (e_select)
-      E_Y:     e_operand = exponent_y[e_index];
-      E_C:     e_operand = exponent_c[e_index];
-      E_D:     e_operand = exponent_d[e_index];
+    case (op_e_select)
+      E_Y:     e_operand = exponent_y[op_e_index];
+      E_C:     e_operand = exponent_c[op_e_index];
+      E_D:     e_operand = exponent_d[op_e_index];
       E_V:     e_operand = exponent_v;
-      E_N:     e_operand = EW'(shift_n[e_index]);
       default: e_operand = '0;
     endcase
 
-    case (o_select)
+    case (op_o_select)
       O_ONE:        o_operand = EW'(1);
       O_TWO:        o_operand = EW'(2);
       O_FIFTEEN:    o_operand = EW'(15);
       O_NORM:       o_operand = EW'(recip_n + 6'd1);
-      O_GROUP:      o_operand = EW'(group_bits) - EW'(15);
-      O_GROUP_BACK: o_operand = EW'(group_bits) - EW'(30);
       default:      o_operand = '0;
     endcase
 
@@ -1112,7 +1102,7 @@ module sequencer (
 
   always_ff @(posedge clk) begin
     if (group_end) begin
-      new_exponent <= exponent_sum;
+      new_exponent <= group_exponent;
       less_15 <= ((phase == P_BACK) ? exponent_v : exponent_y[group]) - EW'(15);
       f_c_less_15 <= emax(f_c, exponent_y[group] - EW'(15));
     end
