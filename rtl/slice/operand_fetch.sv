@@ -91,6 +91,21 @@ module operand_fetch #(
     end
   end
 
+  // a store is taken one cycle after its issue, to keep the sequencer's issue logic off the memory port; the
+  // vector registers do not change within that cycle
+  logic       store_held;
+  logic [1:0] store_word_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_held <= 1'b0;
+      store_word_held <= 2'd0;
+    end else begin
+      store_held <= store;
+      store_word_held <= store_word;
+    end
+  end
+
   // queue occupancy, with reads in flight counted as taken
   logic [COUNT_WIDTH-1:0] count;
   logic [2:0]             in_flight;
@@ -110,7 +125,7 @@ module operand_fetch #(
 
   // the select input of the covariance port changes only with no read outstanding
   assign select_hold = (kind != KIND_RAW) && (speech != eng_cov_select) && (in_flight != 3'd0);
-  assign request = (stream != STREAM_IDLE) && !cov_busy && !store && !select_hold &&
+  assign request = (stream != STREAM_IDLE) && !cov_busy && !store_held && !select_hold &&
                    (occupancy < (COUNT_WIDTH + 1)'(DEPTH));
   assign cov_request = request && (kind != KIND_RAW);
   assign weight_request = request && (kind == KIND_RAW);
@@ -179,10 +194,10 @@ module operand_fetch #(
         eng_cov_select <= speech;
         eng_cov_address <= {bin, entry};
       end
-      eng_w_enable <= store | weight_request;
-      eng_w_write <= store;
-      if (store) begin
-        eng_w_address <= {bin, store_word};
+      eng_w_enable <= store_held | weight_request;
+      eng_w_write <= store_held;
+      if (store_held) begin
+        eng_w_address <= {bin, store_word_held};
       end else if (weight_request) begin
         eng_w_address <= {bin, column[2:1]};
       end

@@ -1087,6 +1087,8 @@ module sequencer (
   logic          write_c;
   logic          write_d;
   logic          write_row;
+  logic          y_end_issue;
+  logic          cholesky_end_issue;
   logic          y_end;
   logic          cholesky_end;
   logic [EW-1:0] y0_less_15;
@@ -1117,9 +1119,22 @@ module sequencer (
   assign write_c = apply && (phase == P_C_OFF);
   assign write_d = apply && (phase == P_C_DIAGONAL);
   assign write_row = group_end && (phase == P_CHOLESKY);
-  assign y_end = (step == S_SCALE) && issue && last_member && (phase == P_Y) && (group == 3'd7);
-  assign cholesky_end = (step == S_SCALE) && issue && last_member && (phase == P_CHOLESKY) &&
-                        (group == 3'd7);
+  assign y_end_issue = (step == S_SCALE) && issue && last_member && (phase == P_Y) && (group == 3'd7);
+  assign cholesky_end_issue = (step == S_SCALE) && issue && last_member && (phase == P_CHOLESKY) &&
+                              (group == 3'd7);
+
+  // the running maxima start one cycle after the last issue of a phase, well before the next phase reads them,
+  // so that the issue logic does not reach their registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_end <= 1'b0;
+      cholesky_end <= 1'b0;
+    end else begin
+      y_end <= y_end_issue;
+      cholesky_end <= cholesky_end_issue;
+    end
+  end
+
   assign y0_less_15 = exponent_y[0] - EW'(15);
 
   for (genvar r = 0; r < 8; r++) begin : g_row
