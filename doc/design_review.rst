@@ -70,7 +70,7 @@ plan, rows C1 to C6 from a second one. Bench runs are named as ``bench:run`` (``
    * - R9
      - The slice was sized without scan, tree and repair growth.
      - medium
-     - Slice 1,950 x 1,650 um, final outline fixed at RTL freeze from the measured area.
+     - Slice outline derived from the measured placed area with growth for the tree and repair (now 2,150 x 1,820 um), fixed at RTL freeze.
      - slice utilization at placement, after the tree and after routing
    * - R10
      - Slice scan pins wired straight to top ports put a slice clock pin on a top port path.

@@ -130,14 +130,15 @@ most of the cycle inside. The top drives each slice reset from its own register,
 Floorplan
 ---------
 
-The outlines are set in ``flow/outline.mk`` alone. The slice is ``SLICE_WIDTH`` by ``SLICE_HEIGHT`` (1,950 x 1,650 um)
-with a core 7.56 um (two rows) inside the die. The top die follows from the slice:
+The outlines are set in ``flow/outline.mk`` alone. The slice is ``SLICE_WIDTH`` by ``SLICE_HEIGHT`` (2,150 x 1,820 um,
+derived from the placed area in the design plan, section "Size") with a core 7.56 um (two rows) inside the die. The top
+die follows from the slice:
 
-* width = corridor (100) + 3 x 1,950 + 2 channels (40) + east margin (20) = 6,050 um
-* height = 2 x 1,650 + row channel (40) + 2 x 18.9 margin = 3,377.8 um, rounded up to 3,380 um
+* width = corridor (100) + 3 x 2,150 + 2 channels (40) + east margin (20) = 6,650 um
+* height = 2 x 1,820 + row channel (40) + 2 x 18.9 margin = 3,717.8 um, rounded up to 3,720 um
 
-The notch starts at x = 0.6 W = 3,630 um and y = 0.55 H = 1,859 um. ``u_slice0`` ends at the notch's west edge, which
-leaves 1,650 um for the top logic west of it, and the strip between ``u_slice3`` and the notch is 190.1 um high.
+The notch starts at x = 0.6 W = 3,990 um and y = 0.55 H = 2,046 um. ``u_slice0`` ends at the notch's west edge, which
+leaves about 1,800 um for the top logic west of it, and the strip between ``u_slice3`` and the notch is about 206 um high.
 Positions are snapped to the 0.48 um site and the 3.78 um row, so the channels come out at 39.6 um (between south-row
 slices) and 39.7 um (between the rows).
 

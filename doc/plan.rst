@@ -278,12 +278,12 @@ synchronizers and holds the slice reset stage transparent.
 Floorplan
 ---------
 
-The slice is a rectangle of about 1,950 x 1,650 um, sized for 52% utilization after scan replacement, clock tree and
-repair. ``u_cov_speech`` and ``u_cov_noise`` sit side by side along the south edge in MX with their pins facing north,
+The slice is a rectangle of 2,150 x 1,820 um, sized for 52% utilization after scan replacement, clock tree and repair
+(section "Size"). ``u_cov_speech`` and ``u_cov_noise`` sit side by side along the south edge in MX with their pins facing north,
 ``u_weights`` in the north-east corner in R0 with its pins facing south, and the logic fills the band between them. The
 link, clock, reset and scan pins are on the north edge, west of ``u_weights``.
 
-The top is an L in a die of about 6,050 x 3,380 um, with the notch for the microphone ADC bank at x > 0.6 W and
+The top is an L in a die of 6,650 x 3,720 um, with the notch for the microphone ADC bank at x > 0.6 W and
 y > 0.55 H, covered by placement, routing and supply blockages on every layer. The south row holds a 100 um corridor at
 the west edge, then ``u_slice1``, ``u_slice2`` and ``u_slice3`` in R0 with 40 um channels. The north row holds the top
 logic at the west edge, with ``frame_buf`` in the north-west corner, and ``u_slice0`` in MX east of it. A 40 um channel
@@ -301,4 +301,42 @@ is shared 1.5% to the top grid and 1.5% inside a slice.
 Size
 ----
 
-Cell counts at the first synthesis of each level are recorded here and in the run records.
+Cell counts come from the flow's synthesis (IHP slow corner, SRAMs as macros, the slices as a timing view at the top).
+Buffers that ABC inserts are removed at the floorplan and are counted apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Buffers
+     - Logic cells
+     - Registers
+     - Clock gates
+     - Plan
+   * - ``bf_slice`` (commit 651557b)
+     - 46,965
+     - 9,328
+     - 37,634
+     - 6,626
+     - 158
+     - 18,000
+   * - ``figeac_bf`` top logic (commit 0ab6ed2)
+     - 15,285
+     -
+     -
+     - 2,957
+     -
+     - 12,000
+
+The slice is about twice the estimate. The arithmetic that the specification fixes costs more than the plan assumed:
+the block exponent of each covariance matrix, the per-row group exponents with their alignment shifters, the group
+normalization, and a covariance updater with multipliers of its own. One MAC lane already meets the cycle budget
+(``bin_cycles`` 2,890 at 16 iterations against 3,600) and a second lane would only add cells, so ``MAC_LANES`` is 1, the
+choice nearest 18,000 cells. Both levels stay within the size that the sign-off allows (1.5 times the locked
+ceiling).
+
+The slice outline follows from the placed area. At commit 651557b the slice placed 796,000 um2 of standard cells and
+1,076,000 um2 of SRAM. Allowing 15% for the clock tree and repair, 52% utilization needs a core of about 3.83 mm2,
+which gives a die of 2,150 x 1,820 um with the SRAM pair along the south edge. The top die follows as 6,650 x 3,720 um
+(flow notes). This outline stands until RTL freeze.

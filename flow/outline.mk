@@ -1,8 +1,8 @@
 # the slice is sized for 52% utilization after scan, clock tree and repair; the top die follows
 # from it: corridor, three slices, two channels and an east margin across, two slice rows, the
 # row channel and the margins up, rounded up to 5 um
-SLICE_WIDTH ?= 1950
-SLICE_HEIGHT ?= 1650
+SLICE_WIDTH ?= 2150
+SLICE_HEIGHT ?= 1820
 CORRIDOR_WIDTH = 100
 CHANNEL_WIDTH = 40
 TOP_MARGIN = 18.9

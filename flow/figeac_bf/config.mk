@@ -64,6 +64,9 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FIGEAC_ROOT)/flow/figeac_bf/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FIGEAC_ROOT)/flow/common/connect_supplies.tcl
+# global placement leaves about a hundred cells over the macros; one of them lay 220 um inside u_slice0,
+# beyond the legalizer's default search
+export DETAIL_PLACEMENT_ARGS = -max_displacement 500
 export SCAN_CHAINS = clk:0,1,2,3 pclk:4
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.08

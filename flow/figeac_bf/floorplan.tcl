@@ -24,9 +24,12 @@ foreach layer [$tech getLayers] {
     odb::dbObstruction_create $block $layer {*}$notch
   }
 }
+# rows stop one row short of the notch's south edge, so that the last rail lies under TopMetal1 stripes
+# that the notch's obstruction has not cut
+set row_limit [expr {[lindex $notch 1] - [ord::microns_to_dbu 3.78]}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [lindex $notch 1] || [$box xMax] <= [lindex $notch 0]} {
+  if {[$box yMax] <= $row_limit || [$box xMax] <= [lindex $notch 0]} {
     continue
   }
   lassign [$row getOrigin] row_x row_y
