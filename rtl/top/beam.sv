@@ -354,7 +354,15 @@ module beam (
   assign taken = beam_valid && beam_ready;
   assign output_free = !beam_valid || beam_ready;
   assign pop = output_free && fifo_count != 3'd0;
-  assign frame_taken = taken && output_last;
+
+  // the frame count takes the last beat one cycle late, to keep beam_ready off its adder
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frame_taken <= 1'b0;
+    end else begin
+      frame_taken <= taken && output_last;
+    end
+  end
 
   for (genvar e = 0; e < 4; e++) begin : g_entry
     logic entry_clk;
