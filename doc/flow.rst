@@ -247,6 +247,11 @@ another clock, a port or a constant (a synchronizer's first stage). Port buffers
 retiming registers are first moved to their channel mouth, and detailed placement gives them sites there. Global
 placement is not timing-driven (``GPL_TIMING_DRIVEN`` = 0) because the chains exist only after it.
 
+Placement ends with a setup repair on the legal placement (``flow/common/place_repair.tcl``): wires estimated from
+placement, ideal clocks, design rules repaired first, then sizing, pin swaps and buffering on the failing paths, and a
+detailed placement again. The stock flow sizes nothing for timing before the tree, and nets left on the smallest
+buffers cost up to 3 ns at both levels (runs P4 and P5). The step then connects the supplies of the cells that it added.
+
 Clock tree
 ----------
 
@@ -268,40 +273,6 @@ routing layers. ``tests/cases/check_floorplan/slice_top_layer.args`` gives the s
 Status
 ------
 
-The flow has run on the RTL as it stood at its first synthesis: the slice through placement with the CI and floorplan
-checks (``ci-flow``, 11 minutes on 4 threads), its abstract, and the top through global route. The clock tree, detailed
-routing, the routed abstract and sign-off beyond ``--early`` have not been run. Figures of the top rest on the
-placed-slice abstract and ideal clocks and are estimates.
-
-.. list-table:: First runs
-   :header-rows: 1
-
-   * - Level
-     - Stage
-     - Figure
-   * - slice
-     - synthesis
-     - 88,131 cells, of which about 45,000 are ABC buffers; about 6,900 registers
-   * - slice
-     - placement
-     - 61.6% utilization (cells 869,684 um2, macros 1,076,448 um2); worst setup slack -3.47 ns, hold -0.60 ns
-   * - slice
-     - scan
-     - 4 chains of 1,721 to 1,722 registers
-   * - top
-     - synthesis
-     - 15,285 cells, of which 855 buffers; 2,957 registers, 41 clock gates
-   * - top
-     - placement
-     - worst setup slack -0.21 ns, hold -0.39 ns; 4 chains of 707 to 708 registers on ``clk``, 94 on ``pclk``
-   * - top
-     - global route
-     - no overflow on any layer; 28 nets on Metal3 and 17 on Metal5 cross the row channel above ``u_slice2``
-       (94 tracks each)
-
-The slice misses its utilization target by 9.6 points at placement, before the tree and timing repair, so
-``check-floorplan`` and ``ci-flow`` fail on it. With about 10% more cell area from the tree and repair, 52% needs a core
-of about 3.9 mm2, an outline near 2,165 x 1,835 um at the present aspect ratio, and the top die grows with it through
-``flow/outline.mk``. ``signoff run --early`` passed lock, sdc, constrained and exceptions on both placed levels once the
-modes and the port entries that the limits leave open (slice budgets, test ports, shift) were added to the sign-off
-configurations.
+The figures of every run are kept in ``runs/`` (the run table and one record per deciding run), with the commit that
+made them. The flow ends at global placement in CI and at global route in ``make``. The clock tree, detailed routing
+and the routed views are not part of ``make`` yet.

@@ -51,7 +51,7 @@ $(FLOW_STAMPS)/bf_slice-floorplan: $(FLOW_STAMPS)/bf_slice-floorplan.hash $(FLOW
 	touch $@
 
 $(FLOW_STAMPS)/bf_slice-place.hash: $(FLOW_STAMPS)/bf_slice-floorplan.hash flow-force
-	$(call hash_inputs,$< $(FLOW_ROOT)/flow/common/scan_stitch.tcl $(FLOW_ROOT)/flow/common/connect_supplies.tcl)
+	$(call hash_inputs,$< $(FLOW_ROOT)/flow/common/scan_stitch.tcl $(FLOW_ROOT)/flow/common/place_repair.tcl)
 
 $(FLOW_STAMPS)/bf_slice-place: $(FLOW_STAMPS)/bf_slice-place.hash $(FLOW_STAMPS)/bf_slice-floorplan
 	$(SLICE_ORFS) do-place
@@ -93,7 +93,7 @@ $(FLOW_STAMPS)/figeac_bf-floorplan: $(FLOW_STAMPS)/figeac_bf-floorplan.hash $(FL
 	touch $@
 
 $(FLOW_STAMPS)/figeac_bf-place.hash: $(FLOW_STAMPS)/figeac_bf-floorplan.hash flow-force
-	$(call hash_inputs,$< $(FLOW_ROOT)/flow/common/scan_stitch.tcl $(FLOW_ROOT)/flow/common/connect_supplies.tcl \
+	$(call hash_inputs,$< $(FLOW_ROOT)/flow/common/scan_stitch.tcl $(FLOW_ROOT)/flow/common/place_repair.tcl \
 	  $(FLOW_ROOT)/flow/figeac_bf/global_place.tcl)
 
 $(FLOW_STAMPS)/figeac_bf-place: $(FLOW_STAMPS)/figeac_bf-place.hash $(FLOW_STAMPS)/figeac_bf-floorplan

@@ -63,7 +63,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FIGEAC_ROOT)/flow/figeac_bf/global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(FIGEAC_ROOT)/flow/common/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FIGEAC_ROOT)/flow/common/place_repair.tcl
 # global placement leaves about a hundred cells over the macros; one of them lay 220 um inside u_slice0,
 # beyond the legalizer's default search
 export DETAIL_PLACEMENT_ARGS = -max_displacement 500

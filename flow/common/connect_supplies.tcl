@@ -1,2 +1,0 @@
-# buffers and ties added by repair come without supply connections
-global_connect
