@@ -78,6 +78,7 @@
       "+test=reset +seed=3",
       "+test=framing +seed=4",
       "+test=pairing +seed=5",
+      "+test=framing +case=lost_masks +seed=9",
       "+test=config +hop=4096 +seed=6",
       "+test=apb +seed=7"
     ]
@@ -87,7 +88,8 @@
   "macros": [
     "RM_IHPSG13_1P_2048x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x16_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "bf_slice"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

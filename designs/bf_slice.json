@@ -56,6 +56,7 @@
       "+test=diffuse_point",
       "+test=weak_bin",
       "+test=rank_one_noise",
+      "+test=dynamic_range",
       "+test=random_config +seed=1",
       "+test=random_config +seed=4",
       "+test=reset +seed=2",

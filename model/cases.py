@@ -161,8 +161,54 @@ def slice_random_config():
     return case, None
 
 
+def random_level(rng):
+    if rng.random() < 0.25:
+        return 0.0
+    return 2.0 ** rng.uniform(-1.0, 15.0)
+
+
+def level_profile(rng):
+    return [random_level(rng) for _ in range(sm.MICS)], [random_level(rng) for _ in range(sm.MICS)]
+
+
+def slice_dynamic_range():
+    case = SliceCase("dynamic_range")
+    rng = random.Random(1009)
+
+    # noise of a few LSBs, then a full-scale frame of mixed signs that raises the noise block exponent by
+    # about 27 bits and leaves only a few bits in the noise diagonal
+    quiet = [1.0, 2.0, 3.0, 5.0]
+    for _ in range(2):
+        for j, level in enumerate(quiet):
+            for _ in range(3):
+                x = scenes.quantize(scenes.white(rng, level))
+                case.add(j, 0, x, noise_shift=rng.randrange(3), iterations=2, loading=rng.randrange(16))
+            x = [(rng.choice((-32768, 32767)), rng.choice((-32768, 32767))) for _ in range(sm.MICS)]
+            case.add(j, 255, x, iterations=2, loading=rng.randrange(16))
+        quiet = quiet[1:] + quiet[:1]
+
+    # speech and noise levels per microphone from zero to full scale, drawn again now and then
+    profiles = [level_profile(rng) for _ in range(4)]
+    for packet in range(64):
+        j = packet % 4
+        if rng.random() < 0.25:
+            profiles[j] = level_profile(rng)
+        speech, noise = profiles[j]
+        s = scenes.gaussian(rng, 1.0)
+        x = [s * a + scenes.gaussian(rng, b) for a, b in zip(speech, noise)]
+        mask = rng.choice((0, 255, rng.randrange(256)))
+        case.add(j, mask, scenes.quantize(x), speech_shift=rng.randrange(4), noise_shift=rng.randrange(4),
+                 iterations=rng.choice((1, 2, rng.randrange(1, 17))), loading=rng.randrange(8, 16))
+
+    def check(results, traces):
+        lengths = [max(t["noise"].diag).bit_length() for t in traces]
+        if not any(1 <= n <= 3 for n in lengths):
+            raise AssertionError("dynamic_range: noise diagonal never down to three bits")
+    return case, check
+
+
 SLICE_CASES = [slice_workload, slice_silent_start, slice_all_zero, slice_full_scale, slice_diffuse_point,
-               slice_weak_bin, slice_rank_one_noise, slice_random_config]
+               slice_weak_bin, slice_rank_one_noise, slice_random_config, slice_dynamic_range]
 
 
 # top cases
@@ -285,11 +331,17 @@ def top_pairing():
 
 def top_config_per_frame():
     case = TopCase("config_per_frame")
-    bank = scene_bank(random.Random(2005))
+    rng = random.Random(2005)
+    profiles = [level_profile(rng) for _ in range(tm.BINS)]
     segment = case.segment()
     configs = [tm.config_word(4, 6, 1, 10, 0), tm.config_word(2, 3, 1, 6, 3), tm.config_word(7, 9, 1, 13, 1)]
     for number, config in enumerate(configs):
-        vectors, masks = frame_data(bank)
+        vectors = []
+        masks = []
+        for speech, noise in profiles:
+            s = scenes.gaussian(rng, 1.0)
+            vectors.append(scenes.quantize([s * a + scenes.gaussian(rng, b) for a, b in zip(speech, noise)]))
+            masks.append(rng.choice((0, 255, rng.randrange(4), rng.randrange(256))))
         segment.frame(number, vectors, masks, config)
     return case
 
