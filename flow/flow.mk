@@ -27,7 +27,7 @@ define hash_inputs
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: flow-force bf_slice-synth bf_slice-floorplan bf_slice-place bf_slice-abstract \
+.PHONY: flow-force bf_slice-route bf_slice-synth bf_slice-floorplan bf_slice-place bf_slice-abstract \
   figeac_bf-synth figeac_bf-floorplan figeac_bf-place figeac_bf-grt \
   ci-flow ci-flow-bad check-floorplan check-floorplan-bf_slice check-floorplan-figeac_bf check-floorplan-bad \
   bf_slice-early figeac_bf-early
@@ -69,6 +69,15 @@ $(FLOW_STAMPS)/bf_slice-abstract: $(FLOW_STAMPS)/bf_slice-abstract.hash $(FLOW_S
 	done
 	touch $@
 
+# clock tree, routing and the final views of the slice, with the stock tree builder for now
+$(FLOW_STAMPS)/bf_slice-route.hash: $(FLOW_STAMPS)/bf_slice-place.hash flow-force
+	$(call hash_inputs,$< $(FLOW_ROOT)/flow/common/post_cts.tcl)
+
+$(FLOW_STAMPS)/bf_slice-route: $(FLOW_STAMPS)/bf_slice-route.hash $(FLOW_STAMPS)/bf_slice-place
+	$(SLICE_ORFS) do-cts do-grt do-route do-finish do-gds
+	touch $@
+
+bf_slice-route: $(FLOW_STAMPS)/bf_slice-route
 bf_slice-synth: $(FLOW_STAMPS)/bf_slice-synth
 bf_slice-floorplan: $(FLOW_STAMPS)/bf_slice-floorplan
 bf_slice-place: $(FLOW_STAMPS)/bf_slice-place
