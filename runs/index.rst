@@ -1,10 +1,11 @@
 Runs
 ====
 
-Every run below was made with ``make`` from the commit named, on 4 or 8 threads. Slack is from
+Every run below was made with ``make`` from the commit named, on 4 to 8 threads. Slack at placement is from
 ``scripts/placed_slack.tcl`` on the placed database: wires estimated from placement, ideal clocks, both corners, 5%
 derates and the specification's uncertainties. Hold at placement is before any hold repair. Area is the placement
-report's design area (cells and SRAMs) and its utilization of the core.
+report's design area (cells and SRAMs) and its utilization of the core. Top figures rest on the abstract and timing
+views of the placed slice, so they are estimates, and they time the top's own registers only.
 
 .. list-table::
    :header-rows: 1
@@ -53,3 +54,47 @@ report's design area (cells and SRAMs) and its utilization of the core.
      -
      - 1,872,708, 49% (2,150 x 1,820 um)
      - ``p1_p3_slice_placement.rst``
+   * - P4
+     - ``figeac_bf``
+     - c706bc5
+     - global route
+     - -8.000
+     - -101.21
+     - -0.588
+     - 0
+     -
+     - 16,510,563, 68% (6,650 x 3,720 um)
+     - ``p4_p5_top_placement.rst``
+   * - P5
+     - ``bf_slice``
+     - 742e495
+     - placement with setup repair
+     - +0.091
+     - 0.00
+     - -0.601
+     -
+     -
+     - 1,872,708, 49%
+     - ``p4_p5_top_placement.rst``
+   * - P5
+     - ``figeac_bf``
+     - 742e495
+     - global route
+     - -0.084
+     - -0.24
+     - -0.478
+     - 0
+     -
+     - 16,512,447, 68%
+     - ``p4_p5_top_placement.rst``
+   * - R1
+     - ``bf_slice``
+     - c706bc5
+     - GDS (stock clock tree)
+     - +0.56 (extracted)
+     - 0.00
+     - +0.47 (fast)
+     - 0
+     - 0 (router)
+     - 1,989,692, 51.7% after global route
+     - ``r1_slice_routed.rst``
