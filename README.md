@@ -9,8 +9,8 @@ placed instances of one hardened bin slice (`bf_slice`, 2,150 x 1,820 um), 14 SR
 ![figeac_bf placed (run P5): slices and SRAMs blue, top logic orange, notch and keep-outs grey](runs/figeac_bf_p5_place.png)
 
 **The design is not signed off.** RTL, model and benches are complete and pass; both levels are placed on their
-designed floorplans, and the top is globally routed. The clock trees, the routed top, the GDS of the top and the whole
-sign-off run are open (see "Open items").
+designed floorplans, the top is globally routed, and a trial of the slice is routed to GDS with the stock clock tree.
+The designed clock trees, the routed top, the GDS of the top and a whole sign-off run are open (see "Open items").
 
 ## Targets against measured results
 
@@ -19,19 +19,19 @@ Slow corner 1.08 V 125 C with 5% OCV unless stated. Commits are of this reposito
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
 | throughput per slice | 3,600 cycles a bin | 2,890 (`FIGURE bin_cycles`, slice and top benches) | `make ci`, 742e495 | closed |
-| slice setup at placement | -0.57 ns (trial netlist) | see P5 | P5, 742e495 | see run table |
-| top setup at placement | -0.57 ns (trial netlist) | see P5 | P5, 742e495 | see run table |
-| core clock 87.5 MHz, slice after tree and global route | 0 ns slack | +0.07 ns (estimated wires, ideal SRAM offset not built) | R1, c706bc5 | open (no extraction) |
+| slice setup at placement | -0.57 ns (trial netlist) | +0.091 ns, TNS 0 | P5, 742e495 | closed |
+| top setup at placement | -0.57 ns (trial netlist) | -0.084 ns, TNS -0.24 ns (slice as its placed abstract) | P5, 742e495 | closed for placement |
+| core clock 87.5 MHz, routed slice | 0 ns slack | +0.56 ns setup, +0.47 ns hold with the flow's extraction; sign-off timing not yet run | R1, c706bc5 | open (not signed off) |
 | APB 25 MHz, scan shift 20 MHz | constrained | in the SDC of each level; not timed past placement | | open |
 | setup / hold uncertainty | 0.34 / 0.05 ns | in the SDC; checked by `signoff --early` (sdc) | 742e495 | closed as constraints |
 | port budgets STFT 4.6, mask 6.3, beam 5.1, APB 20 ns | as locked | in the SDC against mean arrival; `signoff --early` sdc passes on both levels | 742e495 | closed as constraints |
 | utilization per slice | 52% | 48.7% at placement, 51.7% after tree, repair and global route | P3, R1, c706bc5 | closed at global route |
-| plain channels between slices | at most 40 um | 39.6 um (south row), 39.7 um (rows) | P4, c706bc5 | closed |
+| plain channels between slices | at most 40 um | 39.6 um (south row), 39.7 um (rows) | P5, 742e495 | closed |
 | insertion delay | 2.7 ns in a slice, 5.1 ns flat | not measured: no top tree yet | | open |
 | skew | 0.5 ns in a slice, 0.7 ns flat | not measured | | open |
 | hold buffers | under 10% of cell area per level | not measured (719 hold buffers in the slice at R1) | R1 | open |
 | static IR drop | 1.5% top, 1.5% slice | not measured | | open |
-| top global route | no overflow | 0 overflow on every layer; row channel above `u_slice2`: 28 nets on Metal3, 15 on Metal5 of 94 tracks each | P4, c706bc5 | closed |
+| top global route | no overflow | 0 overflow on every layer; row channel above `u_slice2`: 24 nets on Metal3, 19 on Metal5 of 94 tracks each | P5, 742e495 | closed |
 | slice detailed route | no violation | 0 violations after the router's iterations | R1, c706bc5 | closed for this trial |
 | cells | 18,000 a slice, 12,000 top (plan) | slice 37,634 logic cells, top 15,285 cells | P2, design plan "Size" | over the plan, inside the sign-off size bar |
 
