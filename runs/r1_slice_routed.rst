@@ -39,3 +39,30 @@ The utilization after the tree, repair and global route lands at 51.7%, which co
 design plan. The clock tree is the stock one: the SRAMs are not clocked early and the insertion and skew have not been
 measured by the project's own clock report, so the clock targets stay open. The whole sign-off run of this database is
 recorded separately once it has finished. The picture of the routed slice is ``bf_slice_r1_routed.png``.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/bf_slice.toml -j 8`` was started on this database. When this record was written it had
+reported these checks; the kit's extra DRC rules, slack, structure and the project checks were still running, and their
+result is not claimed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, bench, coverage, mutants, sdc, constrained, exceptions
+     - pass
+   * - placement, macros, grid, antenna, routing, parasitics, corners, clocks
+     - pass
+   * - equiv, rtl, crossings, gatesim, power, lvs
+     - pass
+   * - ir
+     - pass, 0.04% worst drop on VDD fed over the slice's own pins (limit 1.5%)
+   * - electrical
+     - fail: 7 pins over the slew limit in func at the slow corner, worst 2.924 ns against 2.507 ns on
+       ``u_cov_update.u_datapath`` registers
+
+The ``func`` timing reports of that run show setup and hold met at both corners, with a worst hold slack of 0.43 ns at
+the fast corner. The slew misses sit on long nets of the covariance datapath that the post-tree repair left alone.

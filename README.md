@@ -30,16 +30,17 @@ Slow corner 1.08 V 125 C with 5% OCV unless stated. Commits are of this reposito
 | insertion delay | 2.7 ns in a slice, 5.1 ns flat | not measured: no top tree yet | | open |
 | skew | 0.5 ns in a slice, 0.7 ns flat | not measured | | open |
 | hold buffers | under 10% of cell area per level | not measured (719 hold buffers in the slice at R1) | R1 | open |
-| static IR drop | 1.5% top, 1.5% slice | not measured | | open |
+| static IR drop | 1.5% top, 1.5% slice | slice 0.04% on VDD, fed over its own pins (sign-off ir check); top not routed | R1, c706bc5 | open at the top |
 | top global route | no overflow | 0 overflow on every layer; row channel above `u_slice2`: 24 nets on Metal3, 19 on Metal5 of 94 tracks each | P5, 742e495 | closed |
 | slice detailed route | no violation | 0 violations after the router's iterations | R1, c706bc5 | closed for this trial |
 | cells | 18,000 a slice, 12,000 top (plan) | slice 37,634 logic cells, top 15,285 cells | P2, design plan "Size" | over the plan, inside the sign-off size bar |
 
 ## Open items
 
-The sign-off command has only been run in part (`--only lock,design,bench,coverage,mutants` and `--early`). Every check
-that needs a routed database, a final netlist or a GDS is listed in `signoff/pending`, together with the project's own
-checks that cannot run before routing. The slice clock tree is built by the stock tree builder; the SRAM clock offset and
+The sign-off command has run in part on both levels (`--only lock,design,bench,coverage,mutants` and `--early`) and as a
+whole run on the routed trial slice R1, where every check reported so far passes except `electrical` (7 slew misses);
+DRC, slack and structure had not finished when this was written (`runs/r1_slice_routed.rst`). Every open item stands in
+`signoff/pending` with its figure, together with the project's own checks that wait for the routed top. The slice clock tree is built by the stock tree builder; the SRAM clock offset and
 the balancing of the four slice clock pins at the top are not written yet.
 
 ## Test command
