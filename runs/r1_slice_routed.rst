@@ -43,26 +43,41 @@ recorded separately once it has finished. The picture of the routed slice is ``b
 Whole sign-off run
 ------------------
 
-``signoff run signoff/bf_slice.toml -j 8`` was started on this database. When this record was written it had
-reported these checks; the kit's extra DRC rules, slack, structure and the project checks were still running, and their
-result is not claimed here.
+``signoff run signoff/bf_slice.toml -j 8`` ran on this database in 47 minutes (DRC with the kit's extra rules took
+most of it). The run read an earlier pending list whose rows named every layout check, so those checks reported
+"nothing fails under the pending row" and the list was narrowed after it.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - lock, design, size, bench, coverage, mutants, sdc, constrained, exceptions
+   * - lock, design, size, bench, coverage, mutants, sdc, constrained, exceptions, goals
      - pass
-   * - placement, macros, grid, antenna, routing, parasitics, corners, clocks
+   * - placement, macros, grid, antenna, routing, parasitics, corners, clocks, drc (main and extra rules), lvs
      - pass
-   * - equiv, rtl, crossings, gatesim, power, lvs
+   * - equiv, rtl, crossings, gatesim, power (23.7 mW on the workload)
      - pass
    * - ir
-     - pass, 0.04% worst drop on VDD fed over the slice's own pins (limit 1.5%)
+     - pass, 0.04% worst drop fed over the slice's own pins (limit 1.5%)
+   * - structure
+     - ``test_mode`` is an unread input of the slice; now allowed with its reason (structure passes on rerun)
+   * - slack
+     - setup -0.117 ns on 1 of 13,651 endpoints (func, slow); hold -0.055 ns on 10 endpoints into ``u_weights``
+       ``A_DIN`` (fast)
    * - electrical
-     - fail: 7 pins over the slew limit in func at the slow corner, worst 2.924 ns against 2.507 ns on
-       ``u_cov_update.u_datapath`` registers
+     - slew 6 pins over (worst 2.924 ns against 2.507 ns, ``u_cov_update.u_datapath``); SRAM ``A_DOUT`` loads up to
+       96.45 fF against 64 fF; one clock buffer with fanout 16 against 8
+   * - record
+     - no ``runs/signoff.csv`` yet
 
-The ``func`` timing reports of that run show setup and hold met at both corners, with a worst hold slack of 0.43 ns at
-the fast corner. The slew misses sit on long nets of the covariance datapath that the post-tree repair left alone.
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.1168 ns (at least 0), u_engine.u_sequencer.op_yc_address[2]$_DFF_P_/Q to
+        u_engine.u_mac_lane.s2_b_word[15]$_DFF_P_/D; 1 of 13651 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.054569 ns (at least 0), u_engine.u_scratch.g_v[3].value[28]$_DFF_P_/Q to
+        u_sram_ports.u_weights.u_sram/A_DIN[60]; 10 of 13651 endpoints miss
+
+The remaining misses belong to the clock and repair work that the plan asks for and the stock flow does not do: early
+SRAM clocks, a fanout limit of 8 on every tree net, and load and slew repair on the SRAM outputs and the covariance
+datapath after the tree.

@@ -52,3 +52,10 @@ output_ns = [0.0, 20.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# the slice has no reset synchronizer to bypass; its port is kept so that every slice instance has the test
+# ports of the plan, and the top holds the slice's reset stage transparent itself
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test port of the plan with no function inside the slice"

@@ -21,7 +21,7 @@ Slow corner 1.08 V 125 C with 5% OCV unless stated. Commits are of this reposito
 | throughput per slice | 3,600 cycles a bin | 2,890 (`FIGURE bin_cycles`, slice and top benches) | `make ci`, 742e495 | closed |
 | slice setup at placement | -0.57 ns (trial netlist) | +0.091 ns, TNS 0 | P5, 742e495 | closed |
 | top setup at placement | -0.57 ns (trial netlist) | -0.084 ns, TNS -0.24 ns (slice as its placed abstract) | P5, 742e495 | closed for placement |
-| core clock 87.5 MHz, routed slice | 0 ns slack | +0.56 ns setup, +0.47 ns hold with the flow's extraction; sign-off timing not yet run | R1, c706bc5 | open (not signed off) |
+| core clock 87.5 MHz, routed slice | 0 ns slack | sign-off: setup -0.117 ns (1 endpoint), hold -0.055 ns (10 endpoints, fast) | R1, c706bc5 | open |
 | APB 25 MHz, scan shift 20 MHz | constrained | in the SDC of each level; not timed past placement | | open |
 | setup / hold uncertainty | 0.34 / 0.05 ns | in the SDC; checked by `signoff --early` (sdc) | 742e495 | closed as constraints |
 | port budgets STFT 4.6, mask 6.3, beam 5.1, APB 20 ns | as locked | in the SDC against mean arrival; `signoff --early` sdc passes on both levels | 742e495 | closed as constraints |
@@ -38,9 +38,10 @@ Slow corner 1.08 V 125 C with 5% OCV unless stated. Commits are of this reposito
 ## Open items
 
 The sign-off command has run in part on both levels (`--only lock,design,bench,coverage,mutants` and `--early`) and as a
-whole run on the routed trial slice R1, where every check reported so far passes except `electrical` (7 slew misses);
-DRC, slack and structure had not finished when this was written (`runs/r1_slice_routed.rst`). Every open item stands in
-`signoff/pending` with its figure, together with the project's own checks that wait for the routed top. The slice clock tree is built by the stock tree builder; the SRAM clock offset and
+whole run on the routed trial slice R1 (`runs/r1_slice_routed.rst`): DRC, LVS, equivalence, gate simulation, IR drop
+and the layout checks pass there; slack (setup -0.117 ns on one endpoint, hold -0.055 ns on ten), electrical (slew,
+SRAM output load, one clock fanout) and the run record are open. Every open item stands in `signoff/pending` with its
+figure, together with the top's checks and the project's own checks that wait for the routed top. The slice clock tree is built by the stock tree builder; the SRAM clock offset and
 the balancing of the four slice clock pins at the top are not written yet.
 
 ## Test command
