@@ -279,7 +279,7 @@ module operand_fetch #(
   logic signed [47:0] meta4_re;
   logic signed [47:0] meta4_im;
 
-  assign amount = meta3_speech ? amount_of(speech_norm_shift) : amount_of(noise_norm_shift);
+  assign amount = amount_of(meta3_speech ? speech_norm_shift : noise_norm_shift);
   assign zero = meta3_speech ? speech_zero : noise_zero;
 
   always_comb begin

@@ -726,7 +726,9 @@ module sequencer (
       P_C_DIAGONAL: group_f = f_diagonal;
       P_BACK: begin
         group_f = (group == 3'd7) ? exponent_v : f_back;
-        group_o = (group == 3'd7) ? EW'(group_bits) - EW'(30) : EW'(group_bits) - EW'(15);
+        if (group == 3'd7) begin
+          group_o = EW'(group_bits) - EW'(30);
+        end
       end
       default: begin
         group_f = '0;
