@@ -7,16 +7,30 @@ SIGNOFF_CORES ?= 8
 -include flow/flow.mk
 -include scripts/scripts.mk
 
-.PHONY: ci lock-bench figeac_bf-early-synth
+.PHONY: ci ci-checks lock-bench figeac_bf-early-synth signoff
 
-# groups that need only the sources, both levels, mutants included
+# the whole sign-off: both levels routed to GDS, the slice's run, then the top's, then the project's
+# own checks on the final netlists and layouts, timed flat on sign-off's extraction of each level
+SIGNOFF_SPEF = build/signoff/$(1)/parasitics/$(2).spef
+signoff: bf_slice-eco figeac_bf-eco
+	signoff run signoff/bf_slice.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/figeac_bf.toml -j $(SIGNOFF_CORES)
+	$(MAKE) own-checks \
+	  TOP_SPEF_SLOW=$(call SIGNOFF_SPEF,figeac_bf,slow_1p08V_125C) TOP_SPEF_FAST=$(call SIGNOFF_SPEF,figeac_bf,fast_1p32V_m40C) \
+	  SLICE_SPEF_SLOW=$(call SIGNOFF_SPEF,bf_slice,slow_1p08V_125C) SLICE_SPEF_FAST=$(call SIGNOFF_SPEF,bf_slice,fast_1p32V_m40C)
+
+# groups that need only the sources, both levels, coverage and mutants included
 lock-bench:
-	signoff run signoff/bf_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/bf_slice.ci
-	signoff run signoff/figeac_bf.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/figeac_bf.ci
+	signoff run signoff/bf_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bf_slice.ci
+	signoff run signoff/figeac_bf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/figeac_bf.ci
 
 # the top is not placed in CI, so its early check reads the synthesized netlist
 figeac_bf-early-synth: figeac_bf-synth
 	signoff run signoff/figeac_bf.toml --early $(FLOW_RESULTS)/figeac_bf/base/1_2_yosys.v --out build/signoff/figeac_bf.early
 
-ci: model-test model-test-bad lock-bench fourstate-rtl fourstate-bad ci-flow ci-flow-bad check-floorplan-bad \
+# CI does not route the slice: the top is synthesized on the views of the placed slice
+ci:
+	$(MAKE) ci-checks SLICE_VIEW_SOURCE=placed
+
+ci-checks: model-test model-test-bad lock-bench fourstate-rtl fourstate-bad ci-flow ci-flow-bad check-floorplan-bad \
     bf_slice-early figeac_bf-early-synth

@@ -3,9 +3,10 @@ Physical flow
 
 Both levels are built with OpenROAD-flow-scripts (ORFS) from ``$FLOW_HOME``, driven by ``flow/flow.mk`` and configured by
 ``flow/bf_slice/config.mk`` and ``flow/figeac_bf/config.mk``. The project's own Tcl runs inside the ORFS stages as hooks:
-floorplan, power grid, scan, global placement, clock tree and the abstract of the slice. The slice is synthesized,
-floorplanned and placed first. Its timing views and abstract, written from the placed database, stand in for the four
-instances while the top is synthesized, floorplanned, placed and globally routed. Everything is written below
+floorplan, power grid, scan, placement repair, clock tree, antenna diodes, the timing ECO and the views of the slice.
+The slice is taken to GDS first: synthesis, floorplan, placement, clock tree, routing, then a timing ECO on sign-off's
+own extraction. Its timing views and abstract, written from that final database one corner a session, stand in for the
+four instances while the top is synthesized, placed, clocked, routed and given its own ECO. Everything is written below
 ``build/flow`` (the ORFS work home).
 
 Make targets
@@ -21,12 +22,24 @@ of the stage before it. Dates alone do not rerun a stage. ``NUM_CORES`` is 4 unl
      - Result
    * - ``bf_slice-synth``, ``bf_slice-floorplan``, ``bf_slice-place``
      - slice netlist, floorplan with grid and scan registers, placed database with stitched chains
-   * - ``bf_slice-abstract``
-     - ``build/flow/abstract``: LEF of the placed slice and Liberty for slow, fast and typical, one session a corner
+   * - ``bf_slice-route``
+     - clock tree, global and detailed routing, fill and GDS of the slice (variant ``base``)
+   * - ``bf_slice-eco``
+     - ``signoff run --only parasitics`` on the base variant, the timing ECO on that extraction
+       (``flow/common/eco.tcl``), then the final report and GDS of the variant ``eco``, which is the slice's result
+   * - ``bf_slice-views``
+     - ``build/flow/views``: LEF and Liberty for slow, fast and typical of the final slice, one session a corner, from
+       an SDC without the port drivers, and the mean clock arrival at its registers for the top's clock balance
+       (``SLICE_VIEW_SOURCE=placed`` writes them from the placed slice instead, as CI does)
    * - ``figeac_bf-synth``, ``figeac_bf-floorplan``, ``figeac_bf-place``
-     - the same for the top, on the slice abstract
+     - the same for the top, on the slice views
    * - ``figeac_bf-grt``
      - global route of the placed top, with a count of the nets across the row channel above ``u_slice2``
+   * - ``figeac_bf-route``, ``figeac_bf-eco``
+     - as for the slice; the top's results are its variant ``eco``
+   * - ``signoff`` (top-level Makefile)
+     - both levels to their ECO variant, ``signoff run`` of the slice, then of the top, then the project's own checks
+       (``scripts/scripts.mk``, target ``own-checks``) on sign-off's extraction of each level
    * - ``ci-flow``, ``ci-flow-bad``
      - slice through placement, then the CI checks and the floorplan check of the slice; the CI checks fed constraints
        that name a missing port, which must fail
@@ -257,8 +270,52 @@ Clock tree
 
 The tree is built with clusters of 8 sinks at most (the Liberty fanout limit binds it) and 100 um between root buffers.
 Timing repair is moved out of the tree step (``SKIP_CTS_REPAIR_TIMING``) into ``flow/common/post_cts.tcl``, which reads
-the SDC again with the tree built, so that the port budgets count from the real mean arrival, then repairs. The special
-handling of the SRAM clocks and the balancing of the four slice pins are not written yet.
+the SDC again with the tree built, so that the port budgets count from the real mean arrival, then repairs.
+
+The tree is designed around three rules of the plan (section "Clocking"), in ``flow/common/pre_cts.tcl``,
+``clock_taps.tcl`` and ``clock_balance.tcl``:
+
+* Early SRAMs. Before the tree builder runs, the clock pins of the 2048x64 SRAMs (``EARLY_CLOCK_MASTERS``: the two
+  covariance memories of the slice, ``frame_buf`` at the top) are taken off the clock net and the registers that take
+  their read data are noted. Once the tree stands, each SRAM gets a ``sg13g2_buf_8`` of its own, fed from the tree
+  buffer nearest to the SRAM among those that arrive 0.15 to 0.45 ns ahead of the target, the target being the mean
+  arrival at those registers less ``EARLY_CLOCK_OFFSET`` (1.5 ns). The buffer stands beside its tap, so that the long
+  wire is its own and the rest of the tree keeps its load.
+* Fanout. The tree builder leaves a few small gated branches on one buffer with more than 8 sinks. Such a buffer gets
+  clones of the same cell on the same input net, each with at most 8 of the sinks nearest to it, so that no sink
+  gains a level.
+* Slice pins (top). The four slice clock pins leave the tree builder too. Each gets a chain of ``sg13g2_buf_16``, one
+  every 500 um along the channel from the ``clk`` port, then delay cells at the head of the faster chains until every
+  pin sees the latest arrival within 30 ps. The top's own registers must then arrive at the slice pins' arrival plus
+  the slice's mean insertion (from the slice views): delay cells go between the port and the tree's root, or at the
+  head of every chain if the top's tree is the slower one. Arrivals are the slow corner's.
+
+Via resistance
+--------------
+
+The platform's ``setRC.tcl``, which every ORFS stage sources on loading, sets 2 ohm a cut on Via1 to Via4 where the
+technology LEF and sign-off's extraction have 20 ohm. On the routed trial slice (run R1) the flow then read +0.56 ns of
+setup slack where sign-off read -0.117 ns. ``flow/common/via_rc.tcl`` puts the LEF's values back, in the database and
+for the estimates, from the hooks of every stage that times or extracts: placement repair, the tree (pre and post),
+global route and the final report.
+
+Antenna diodes at the slice edges
+---------------------------------
+
+The slice abstract carries no antenna values, so the top's router sees neither the gates behind a slice input nor the
+slice's drivers. Before global routing of the top (``flow/common/block_antennas.tcl``, from ``pre_grt.tcl``) each slice
+input gets an ``sg13g2_antennanp`` just outside the slice edge at its pin, and each gate that a slice output drives gets
+one beside it; detailed placement legalizes them.
+
+Timing ECO
+----------
+
+The flow's own extraction and sign-off's differ (R1: 0.68 ns on the worst setup path), so each level ends with an ECO
+on sign-off's extraction (``flow/common/eco.tcl``). It reads the routed base variant and sign-off's SPEF of each corner,
+removes the fillers, opens an incremental global route, repairs design rules, setup and hold with 30 ps of margin,
+legalizes, destroys the wires of every net whose cells were added, resized or moved, closes the incremental route,
+routes those nets in detail, fills and writes ``6_1_fill.odb`` of the variant ``eco``, whose final report and GDS
+follow as usual.
 
 Checks
 ------
@@ -274,5 +331,5 @@ Status
 ------
 
 The figures of every run are kept in ``runs/`` (the run table and one record per deciding run), with the commit that
-made them. The flow ends at global placement in CI and at global route in ``make``. The clock tree, detailed routing
-and the routed views are not part of ``make`` yet.
+made them. The flow ends at placement in CI (the top at synthesis, on the placed slice's views) and at the GDS of the
+ECO variant of both levels in ``make signoff``.

@@ -27,8 +27,8 @@ define hash_inputs
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: flow-force bf_slice-route bf_slice-synth bf_slice-floorplan bf_slice-place bf_slice-abstract \
-  figeac_bf-synth figeac_bf-floorplan figeac_bf-place figeac_bf-grt \
+.PHONY: flow-force bf_slice-route bf_slice-synth bf_slice-floorplan bf_slice-place bf_slice-views \
+  figeac_bf-synth figeac_bf-floorplan figeac_bf-place figeac_bf-grt figeac_bf-route bf_slice-eco figeac_bf-eco \
   ci-flow ci-flow-bad check-floorplan check-floorplan-bf_slice check-floorplan-figeac_bf check-floorplan-bad \
   bf_slice-early figeac_bf-early
 flow-force:
@@ -51,44 +51,77 @@ $(FLOW_STAMPS)/bf_slice-floorplan: $(FLOW_STAMPS)/bf_slice-floorplan.hash $(FLOW
 	touch $@
 
 $(FLOW_STAMPS)/bf_slice-place.hash: $(FLOW_STAMPS)/bf_slice-floorplan.hash flow-force
-	$(call hash_inputs,$< $(FLOW_ROOT)/flow/common/scan_stitch.tcl $(FLOW_ROOT)/flow/common/place_repair.tcl)
+	$(call hash_inputs,$< $(addprefix $(FLOW_ROOT)/flow/common/,scan_stitch.tcl place_repair.tcl via_rc.tcl))
 
 $(FLOW_STAMPS)/bf_slice-place: $(FLOW_STAMPS)/bf_slice-place.hash $(FLOW_STAMPS)/bf_slice-floorplan
 	$(SLICE_ORFS) do-place
 	touch $@
 
-# timing views of the placed slice, one corner a session, so that no view takes another
-# corner's clock-to-output
-$(FLOW_STAMPS)/bf_slice-abstract.hash: $(FLOW_STAMPS)/bf_slice-place.hash flow-force
-	$(call hash_inputs,$< $(FLOW_ROOT)/flow/common/abstract.tcl)
-
-$(FLOW_STAMPS)/bf_slice-abstract: $(FLOW_STAMPS)/bf_slice-abstract.hash $(FLOW_STAMPS)/bf_slice-place
-	for corner in slow fast typ; do \
-	  $(SLICE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    CORNERS=$$corner ABSTRACT_DIR=$(FLOW_BUILD)/abstract || exit 1; \
-	done
-	touch $@
-
-# clock tree, routing and the final views of the slice, with the stock tree builder for now
+# clock tree (early SRAM taps and the fanout split of post_cts.tcl), routing and GDS of the slice
 $(FLOW_STAMPS)/bf_slice-route.hash: $(FLOW_STAMPS)/bf_slice-place.hash flow-force
-	$(call hash_inputs,$< $(FLOW_ROOT)/flow/common/post_cts.tcl)
+	$(call hash_inputs,$< $(addprefix $(FLOW_ROOT)/flow/common/,pre_cts.tcl clock_taps.tcl post_cts.tcl pre_grt.tcl \
+	  via_rc.tcl))
 
 $(FLOW_STAMPS)/bf_slice-route: $(FLOW_STAMPS)/bf_slice-route.hash $(FLOW_STAMPS)/bf_slice-place
 	$(SLICE_ORFS) do-cts do-grt do-route do-finish do-gds
+	touch $@
+
+# timing ECO of a routed level (eco.tcl) on sign-off's own extraction of it, as the flow variant eco,
+# whose final report and GDS are the level's results; $(1) level, $(2) its ORFS call
+define eco_stage
+$$(FLOW_STAMPS)/$(1)-eco.hash: $$(FLOW_STAMPS)/$(1)-route.hash flow-force
+	$$(call hash_inputs,$$< $$(FLOW_ROOT)/flow/common/eco.tcl)
+
+$$(FLOW_STAMPS)/$(1)-eco: $$(FLOW_STAMPS)/$(1)-eco.hash $$(FLOW_STAMPS)/$(1)-route
+	signoff run signoff/$(1).toml --only parasitics -D routed=base --out $$(FLOW_BUILD)/eco_extraction/$(1)
+	mkdir -p $$(FLOW_RESULTS)/$(1)/eco
+	$(2) FLOW_VARIANT=eco run RUN_SCRIPT=$$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE=$$(FLOW_RESULTS)/$(1)/base/6_final.odb ECO_SPEF_DIR=$$(FLOW_BUILD)/eco_extraction/$(1)/parasitics
+	$(2) FLOW_VARIANT=eco do-6_report do-gds
+	touch $$@
+
+$(1)-eco: $$(FLOW_STAMPS)/$(1)-eco
+endef
+
+$(eval $(call eco_stage,bf_slice,$(SLICE_ORFS)))
+
+# timing views and abstract of the slice for the top, one corner a session, so that no view takes
+# another corner's clock-to-output: from the routed slice and its extraction (SLICE_VIEW_SOURCE =
+# routed, the default), or from the placed slice where the slice is not routed (placed, in CI)
+SLICE_VIEW_SOURCE ?= routed
+ifeq ($(SLICE_VIEW_SOURCE),placed)
+SLICE_VIEW_STAGE = place
+SLICE_VIEW_DB = 3_place
+SLICE_VIEW_VARIANT = base
+else
+SLICE_VIEW_STAGE = eco
+SLICE_VIEW_DB = 6_final
+SLICE_VIEW_VARIANT = eco
+endif
+
+$(FLOW_STAMPS)/bf_slice-views.hash: $(FLOW_STAMPS)/bf_slice-$(SLICE_VIEW_STAGE).hash flow-force
+	$(call hash_inputs,$< $(FLOW_ROOT)/flow/common/abstract.tcl,$(SLICE_VIEW_SOURCE))
+
+$(FLOW_STAMPS)/bf_slice-views: $(FLOW_STAMPS)/bf_slice-views.hash $(FLOW_STAMPS)/bf_slice-$(SLICE_VIEW_STAGE)
+	for corner in slow fast typ; do \
+	  $(SLICE_ORFS) FLOW_VARIANT=$(SLICE_VIEW_VARIANT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNERS=$$corner ABSTRACT_DIR=$(FLOW_BUILD)/views ABSTRACT_SOURCE=$(SLICE_VIEW_DB) || exit 1; \
+	done
 	touch $@
 
 bf_slice-route: $(FLOW_STAMPS)/bf_slice-route
 bf_slice-synth: $(FLOW_STAMPS)/bf_slice-synth
 bf_slice-floorplan: $(FLOW_STAMPS)/bf_slice-floorplan
 bf_slice-place: $(FLOW_STAMPS)/bf_slice-place
-bf_slice-abstract: $(FLOW_STAMPS)/bf_slice-abstract
+bf_slice-views: $(FLOW_STAMPS)/bf_slice-views
 
-# figeac_bf, on the timing views and abstract of the placed slice
+# figeac_bf, on the timing views and abstract of the slice
 
-$(FLOW_STAMPS)/figeac_bf-synth.hash: $(FLOW_STAMPS)/bf_slice-abstract.hash flow-force
+$(FLOW_STAMPS)/figeac_bf-synth.hash: $(FLOW_STAMPS)/bf_slice-views.hash flow-force
 	$(call hash_inputs,$< $(TOP_RTL) $(TOP_SETUP),$(TOP_RTL))
 
-$(FLOW_STAMPS)/figeac_bf-synth: $(FLOW_STAMPS)/figeac_bf-synth.hash $(FLOW_STAMPS)/bf_slice-abstract
+$(FLOW_STAMPS)/figeac_bf-synth: $(FLOW_STAMPS)/figeac_bf-synth.hash $(FLOW_STAMPS)/bf_slice-views
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 	touch $@
@@ -102,7 +135,7 @@ $(FLOW_STAMPS)/figeac_bf-floorplan: $(FLOW_STAMPS)/figeac_bf-floorplan.hash $(FL
 	touch $@
 
 $(FLOW_STAMPS)/figeac_bf-place.hash: $(FLOW_STAMPS)/figeac_bf-floorplan.hash flow-force
-	$(call hash_inputs,$< $(FLOW_ROOT)/flow/common/scan_stitch.tcl $(FLOW_ROOT)/flow/common/place_repair.tcl \
+	$(call hash_inputs,$< $(addprefix $(FLOW_ROOT)/flow/common/,scan_stitch.tcl place_repair.tcl via_rc.tcl) \
 	  $(FLOW_ROOT)/flow/figeac_bf/global_place.tcl)
 
 $(FLOW_STAMPS)/figeac_bf-place: $(FLOW_STAMPS)/figeac_bf-place.hash $(FLOW_STAMPS)/figeac_bf-floorplan
@@ -116,6 +149,18 @@ $(FLOW_STAMPS)/figeac_bf-grt: $(FLOW_STAMPS)/figeac_bf-grt.hash $(FLOW_STAMPS)/f
 	$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/route_placed.tcl RUN_LOG_NAME_STEM=3_grt
 	touch $@
 
+# clock tree (slice chains, early frame_buf tap), antenna diodes at the slices' edges, routing and
+# GDS of the top
+$(FLOW_STAMPS)/figeac_bf-route.hash: $(FLOW_STAMPS)/figeac_bf-place.hash flow-force
+	$(call hash_inputs,$< $(addprefix $(FLOW_ROOT)/flow/common/,pre_cts.tcl clock_taps.tcl clock_balance.tcl \
+	  post_cts.tcl pre_grt.tcl via_rc.tcl block_antennas.tcl))
+
+$(FLOW_STAMPS)/figeac_bf-route: $(FLOW_STAMPS)/figeac_bf-route.hash $(FLOW_STAMPS)/figeac_bf-place
+	$(TOP_ORFS) do-cts do-grt do-route do-finish do-gds
+	touch $@
+
+figeac_bf-route: $(FLOW_STAMPS)/figeac_bf-route
+$(eval $(call eco_stage,figeac_bf,$(TOP_ORFS)))
 figeac_bf-synth: $(FLOW_STAMPS)/figeac_bf-synth
 figeac_bf-floorplan: $(FLOW_STAMPS)/figeac_bf-floorplan
 figeac_bf-place: $(FLOW_STAMPS)/figeac_bf-place

@@ -2,12 +2,12 @@
 # environment variable, and the flow's result is its default
 set results build/flow/results/ihp-sg13g2
 set flat_inputs [list \
-  TOP_NETLIST $results/figeac_bf/base/6_final.v \
-  SLICE_NETLIST $results/bf_slice/base/6_final.v \
-  TOP_SPEF_SLOW $results/figeac_bf/base/6_final.spef \
-  TOP_SPEF_FAST $results/figeac_bf/base/6_final.spef \
-  SLICE_SPEF_SLOW $results/bf_slice/base/6_final.spef \
-  SLICE_SPEF_FAST $results/bf_slice/base/6_final.spef \
+  TOP_NETLIST $results/figeac_bf/eco/6_final.v \
+  SLICE_NETLIST $results/bf_slice/eco/6_final.v \
+  TOP_SPEF_SLOW $results/figeac_bf/eco/6_final.spef \
+  TOP_SPEF_FAST $results/figeac_bf/eco/6_final.spef \
+  SLICE_SPEF_SLOW $results/bf_slice/eco/6_final.spef \
+  SLICE_SPEF_FAST $results/bf_slice/eco/6_final.spef \
   TOP_SDC flow/figeac_bf/figeac_bf.sdc]
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 

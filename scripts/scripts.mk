@@ -1,9 +1,9 @@
 # the project's own sign-off scripts; each NAME-bad target feeds its script a bad input from
 # tests/cases and passes only when the script fails on it for the expected reason
 SCRIPTS_RESULTS ?= build/flow/results/ihp-sg13g2
-SLICE_FINAL ?= $(SCRIPTS_RESULTS)/bf_slice/base/6_final.v
-TOP_FINAL ?= $(SCRIPTS_RESULTS)/figeac_bf/base/6_final.v
-TOP_GDS ?= $(SCRIPTS_RESULTS)/figeac_bf/base/6_final.gds
+SLICE_FINAL ?= $(SCRIPTS_RESULTS)/bf_slice/eco/6_final.v
+TOP_FINAL ?= $(SCRIPTS_RESULTS)/figeac_bf/eco/6_final.v
+TOP_GDS ?= $(SCRIPTS_RESULTS)/figeac_bf/eco/6_final.gds
 SCRIPTS_BUILD := build/scripts
 STA_RUN := TOP_NETLIST=$(TOP_FINAL) SLICE_NETLIST=$(SLICE_FINAL) sta -no_init -no_splash -exit
 
@@ -18,7 +18,10 @@ define expect_failure
 	@echo "$(2): the check fails on the bad input, as it must"
 endef
 
-.PHONY: fourstate fourstate-rtl fourstate-netlist fourstate-bad scan-shift scan-shift-bad \
+SLICE_REPORT ?= build/signoff/bf_slice/report.json
+TOP_REPORT ?= build/signoff/figeac_bf/report.json
+
+.PHONY: report-figures report-figures-bad fourstate fourstate-rtl fourstate-netlist fourstate-bad scan-shift scan-shift-bad \
   flat-timing flat-timing-bad clock-report clock-report-bad tm2-spacing tm2-spacing-bad own-checks
 
 # four-state reset check
@@ -67,5 +70,12 @@ tm2-spacing-bad:
 	$${PYTHON_EXE} scripts/tm2_spacing.py $(SCRIPTS_BUILD)/tm2_good.gds
 	$(call expect_failure,$${PYTHON_EXE} scripts/tm2_spacing.py $(SCRIPTS_BUILD)/tm2_bad.gds,tm2_spacing_bad,3 TM2.bR violations)
 
+# IR split and slice utilization from the whole sign-off runs of both levels
+report-figures:
+	python3 scripts/report_figures.py $(SLICE_REPORT) $(TOP_REPORT)
+
+report-figures-bad:
+	$(call expect_failure,python3 scripts/report_figures.py tests/cases/report_figures/slice_over.json tests/cases/report_figures/top_good.json,report_figures_bad,FAIL bf_slice ir_drop_pct)
+
 own-checks: fourstate fourstate-bad scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report \
-  clock-report-bad tm2-spacing tm2-spacing-bad
+  clock-report-bad tm2-spacing tm2-spacing-bad report-figures report-figures-bad

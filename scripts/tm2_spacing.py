@@ -97,7 +97,7 @@ def check(path, top_name):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("gds", nargs="?", default="build/flow/results/ihp-sg13g2/figeac_bf/base/6_final.gds")
+    parser.add_argument("gds", nargs="?", default="build/flow/results/ihp-sg13g2/figeac_bf/eco/6_final.gds")
     parser.add_argument("--top")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--write-gds", metavar="RECTANGLES")

@@ -1,10 +1,15 @@
 include = "signoff/bf_slice.limits.toml"
 design = "designs/bf_slice.json"
 
+# the routed database is the flow's ECO variant (flow.mk, stage NAME-eco); the ECO itself reads
+# sign-off's extraction of the base variant, named by -D routed=base
+[vars]
+routed = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/bf_slice/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/bf_slice/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/bf_slice/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/bf_slice/$routed/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/bf_slice/$routed/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,10 +1,15 @@
 include = "signoff/figeac_bf.limits.toml"
 design = "design.json"
 
+# the routed database is the flow's ECO variant (flow.mk, stage NAME-eco); the ECO itself reads
+# sign-off's extraction of the base variant, named by -D routed=base
+[vars]
+routed = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/figeac_bf/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/figeac_bf/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/figeac_bf/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/figeac_bf/$routed/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/figeac_bf/$routed/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,9 +30,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "bf_slice"
-lef = "build/flow/abstract/bf_slice.lef"
-gds = "build/flow/results/ihp-sg13g2/bf_slice/base/6_final.gds"
-lib = { slow = "build/flow/abstract/bf_slice_slow.lib", typical = "build/flow/abstract/bf_slice_typ.lib", fast = "build/flow/abstract/bf_slice_fast.lib" }
+lef = "build/flow/views/bf_slice.lef"
+gds = "build/flow/results/ihp-sg13g2/bf_slice/eco/6_final.gds"
+lib = { slow = "build/flow/views/bf_slice_slow.lib", typical = "build/flow/views/bf_slice_typ.lib", fast = "build/flow/views/bf_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -23,9 +23,10 @@ export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SLICE_SRAMS),$(SRAM_REF)/lib/$(m)_sl
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SLICE_SRAMS),$(SRAM_REF)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SLICE_SRAMS),$(SRAM_REF)/lib/$(m)_typ_1p20V_25C.lib)
 # the slang reader takes every cell of ADDITIONAL_LIBS as a black box; synthesis maps at the
-# slow corner, and every stage after it repairs both corners
+# slow corner, and every stage after it repairs all three sign-off corners (run R1 missed hold at
+# the typical corner, which the flow did not time)
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
-export CORNERS = slow fast
+export CORNERS = slow typ fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
@@ -60,13 +61,33 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FIGEAC_ROOT)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FIGEAC_ROOT)/flow/common/place_repair.tcl
 export SCAN_CHAINS = clk:0,1,2,3
-export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.08
+# margins against the routed parasitics: run R1 met setup and hold in the flow and missed them by
+# 0.12 and 0.06 ns at sign-off, and its slew and SRAM output loads ended up to 17% and 51% over
+export SETUP_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN = 0.12
 export TNS_END_PERCENT = 100
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 40
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+# the two 2048x64 SRAMs leave the tree builder and are tapped from the tree about 1.5 ns ahead
+# of the registers that take their read data (plan, section Clocking)
+export EARLY_CLOCK_MASTERS = RM_IHPSG13_1P_2048x64_c2_bm_bist
+export EARLY_CLOCK_OFFSET = 1.5
+export PRE_CTS_TCL = $(FIGEAC_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(FIGEAC_ROOT)/flow/common/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
+
+# global route, routing and the final report: the technology LEF's via resistance (via_rc.tcl)
+# for the repairs and the extraction
+export PRE_GLOBAL_ROUTE_TCL = $(FIGEAC_ROOT)/flow/common/pre_grt.tcl
+export PRE_FINAL_REPORT_TCL = $(FIGEAC_ROOT)/flow/common/via_rc.tcl
+# the stock metrics reports take minutes a stage; sign-off and the project's scripts report instead
+export SKIP_REPORT_METRICS = 1
+
+# timing ECO on sign-off's extraction (eco.tcl): registers more than this ahead of the latest get a
+# buffer on their clock pin, so that the skew stays inside the 0.5 ns of the plan with some margin
+export ECO_SKEW_TARGET = 0.44

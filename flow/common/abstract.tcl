@@ -1,12 +1,24 @@
-# timing view and abstract of the placed slice for one corner (CORNERS holds exactly one)
+# timing view and abstract of the slice for one corner (CORNERS holds exactly one), from the
+# database ABSTRACT_SOURCE: 6_final with the flow's extraction and the built clock tree, or
+# 3_place with wires estimated from placement and ideal clocks; the constraints leave out the
+# ports' driving cell (::abstract_view), which the view would otherwise count into every arc
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set source $::env(ABSTRACT_SOURCE)
+read_db $::env(RESULTS_DIR)/$source.odb
 
 set ::abstract_view 1
-read_sdc $::env(FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$source eq "6_final"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif {$source eq "3_place"} {
+  read_sdc $::env(FLOW_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  error "abstract: unknown source $source"
+}
 
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
@@ -39,3 +51,22 @@ if {[string first "LAYER $supply_layer ;" $pins] < 0} {
 set handle [open $lef_file w]
 puts -nonewline $handle "$pins$obstructions"
 close $handle
+
+# the mean clock arrival at the slice's registers from its clock pin, for the top's clock balance
+# (clock_balance.tcl); 0 with the ideal clocks of the placed slice
+set values {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    error "abstract: no clock arrival at [get_full_name $pin]"
+  }
+  lappend values $arrival
+}
+set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+set handle [open $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_clock_$corner.txt w]
+puts $handle [format "mean_register_arrival %.4f registers %d source %s" $mean [llength $values] $source]
+close $handle
+puts [format "abstract: mean register clock arrival %.4f ns over %d registers (%s)" $mean [llength $values] $corner]

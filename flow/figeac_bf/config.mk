@@ -4,7 +4,7 @@ export DESIGN_NICKNAME = figeac_bf
 
 export FIGEAC_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 SRAM_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SLICE_VIEWS = $(WORK_HOME)/abstract
+SLICE_VIEWS = $(WORK_HOME)/views
 
 # synthesis; bf_slice is read from its timing view alone, so the slice RTL stays out
 TOP_RTL ?= $(sort $(wildcard $(FIGEAC_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(FIGEAC_ROOT)/rtl/top/*.sv))
@@ -26,7 +26,7 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_REF)/lib/$(m)_typ_1
 # the slang reader takes every cell of ADDITIONAL_LIBS as a black box; synthesis maps at the
 # slow corner, and every stage after it repairs both corners
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
-export CORNERS = slow fast
+export CORNERS = slow typ fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan: an L whose notch (x > NOTCH_X W, y > NOTCH_Y H) is blocked on every layer
@@ -68,13 +68,39 @@ export POST_DETAIL_PLACE_TCL = $(FIGEAC_ROOT)/flow/common/place_repair.tcl
 # beyond the legalizer's default search
 export DETAIL_PLACEMENT_ARGS = -max_displacement 500
 export SCAN_CHAINS = clk:0,1,2,3 pclk:4
-export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.08
+# margins against the routed parasitics, as in the slice
+export SETUP_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN = 0.12
 export TNS_END_PERCENT = 100
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 40
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+# the tree builder takes the top's registers and the 256x16 SRAM; frame_buf's SRAM is tapped about
+# 1.5 ns ahead of the registers that take its read data, and the four slice clock pins get chains of
+# their own from the port, balanced against the slice's insertion (plan, section Clocking)
+export EARLY_CLOCK_MASTERS = RM_IHPSG13_1P_2048x64_c2_bm_bist
+export EARLY_CLOCK_OFFSET = 1.5
+export BLOCK_CLOCK_MASTERS = bf_slice
+export BLOCK_CLOCK_PORT = clk
+export BLOCK_CLOCK_STEP = 500
+export BLOCK_CLOCK_BUFFER = sg13g2_buf_16
+export BLOCK_INSERTION_FILE = $(SLICE_VIEWS)/bf_slice_clock_slow.txt
+export PRE_CTS_TCL = $(FIGEAC_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(FIGEAC_ROOT)/flow/common/post_cts.tcl
+
 export FLOW_SDC = $(SDC_FILE)
+
+# global route, routing and the final report: the technology LEF's via resistance (via_rc.tcl)
+# for the repairs and the extraction; antenna diodes at the slices' edges
+export PRE_GLOBAL_ROUTE_TCL = $(FIGEAC_ROOT)/flow/common/pre_grt.tcl
+export PRE_FINAL_REPORT_TCL = $(FIGEAC_ROOT)/flow/common/via_rc.tcl
+# the stock metrics reports take minutes a stage; sign-off and the project's scripts report instead
+export SKIP_REPORT_METRICS = 1
+
+# timing ECO on sign-off's extraction (eco.tcl): registers more than this ahead of the latest get a
+# buffer on their clock pin, so that the skew stays inside the 0.5 ns of the plan with some margin
+export ECO_SKEW_TARGET = 0.44

@@ -1,0 +1,242 @@
+# clock of the hardened blocks at the top, run from post_cts.tcl once the tree of the top's own
+# registers is built (plan, section Clocking):
+# 1. each block clock pin taken off by pre_cts.tcl gets a chain of buffers of its own from the
+#    clock port, along the channel: up from the port to the pin's height, then across to the pin;
+# 2. delay cells at the head of the faster chains bring every block pin to the latest arrival;
+# 3. delay cells between the port and the tree's root, or at the head of every chain, then put the
+#    mean arrival at the top's registers at the blocks' pins plus the blocks' own mean insertion,
+#    read from the block's timing views (BLOCK_INSERTION, the slow corner's figure).
+# The clock that the port carries has the port's name.
+# Arrivals are the latest over the corners loaded, which is the slow corner's.
+
+proc clock_port_net {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "clock_balance: no port $port"
+  }
+  return [$bterm getNet]
+}
+
+proc new_cell {master_name name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "clock_balance: no cell $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc pin_arrival {inst_name pin_name} {
+  set arrival [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    error "clock_balance: no clock arrival at $inst_name/$pin_name"
+  }
+  return $arrival
+}
+
+proc refresh_timing {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# puts a delay cell between the net driving the head's input and the head: returns the new cell
+proc insert_delay_before {head_inst master_name tag} {
+  set iterm [$head_inst findITerm A]
+  set upstream [$iterm getNet]
+  lassign [$iterm getAvgXY] ok x y
+  set delay [new_cell $master_name "${tag}_dly[incr ::clock_balance_count]" $x $y]
+  set between [new_clock_net "${tag}_dly_net$::clock_balance_count"]
+  $iterm disconnect
+  [$delay findITerm A] connect $upstream
+  [$delay findITerm X] connect $between
+  $iterm connect $between
+  return $delay
+}
+
+# the delay cells, largest first, with the slow corner's delay that each adds, measured once
+set ::clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+
+# adds delay cells ahead of head until the arrival at probe (inst pin) reaches target, within
+# tolerance; a cell that overshoots is replaced by the next smaller one
+proc delay_to_target {head tag probe target tolerance} {
+  lassign $probe probe_inst probe_pin
+  set arrival [pin_arrival $probe_inst $probe_pin]
+  set cells $::clock_delay_cells
+  set added 0
+  while {$target - $arrival > $tolerance && [llength $cells] > 0 && $added < 40} {
+    set delay [insert_delay_before $head [lindex $cells 0] $tag]
+    refresh_timing
+    set new_arrival [pin_arrival $probe_inst $probe_pin]
+    if {$new_arrival - $target > $tolerance} {
+      # too much: take it out again and try the next smaller cell
+      set upstream [[$delay findITerm A] getNet]
+      set between [[$delay findITerm X] getNet]
+      set iterm [$head findITerm A]
+      $iterm disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $between
+      $iterm connect $upstream
+      refresh_timing
+      set cells [lrange $cells 1 end]
+      continue
+    }
+    set head $delay
+    set arrival $new_arrival
+    incr added
+  }
+  puts [format "clock_balance: %s at %.3f ns against %.3f ns after %d delay cells" $tag $arrival $target $added]
+  return $head
+}
+
+proc mean_register_arrival {clock} {
+  set values {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match RM_IHPSG13_* $ref] || $ref eq "bf_slice"} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+      lappend values $arrival
+    }
+  }
+  if {[llength $values] == 0} {
+    error "clock_balance: no top register with a clock arrival"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc balance_block_clocks {port step buffer block_insertion} {
+  set block [ord::get_db_block]
+  set port_net [clock_port_net $port]
+  set bterm [$block findBTerm $port]
+  lassign [$bterm getFirstPinLocation] ok port_x port_y
+  set step_dbu [expr {int($step * [$block getDbUnitsPerMicron])}]
+  # the tree's root: the cells on the port net before any chain is added
+  set roots {}
+  foreach iterm [$port_net getITerms] {
+    lappend roots [$iterm getInst]
+  }
+  if {[llength $roots] != 1} {
+    error "clock_balance: expected one tree root on $port, found [llength $roots]"
+  }
+  set root [lindex $roots 0]
+
+  # 1. chains
+  set chains {}
+  foreach entry $::block_clock_pins {
+    lassign $entry inst_name net_name
+    set iterm [[$block findInst $inst_name] findITerm clk]
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set tag "bclk_[regsub -all {[^A-Za-z0-9]} $inst_name _]"
+    # points every step along the path, the first just inside the port
+    set points {}
+    set length [expr {abs($pin_y - $port_y) + abs($pin_x - $port_x)}]
+    set count [expr {max(1, int(ceil(double($length) / $step_dbu)))}]
+    for {set i 0} {$i < $count} {incr i} {
+      set along [expr {$i == 0 ? min(20000, $length) : $i * $step_dbu}]
+      set vertical [expr {abs($pin_y - $port_y)}]
+      if {$along <= $vertical} {
+        set x $port_x
+        set y [expr {$port_y + ($pin_y > $port_y ? $along : -$along)}]
+      } else {
+        set y $pin_y
+        set x [expr {$port_x + ($pin_x > $port_x ? 1 : -1) * ($along - $vertical)}]
+      }
+      lappend points [list $x $y]
+    }
+    set upstream $port_net
+    set head {}
+    set index 0
+    foreach point $points {
+      lassign $point x y
+      set buf [new_cell $buffer "${tag}_buf$index" $x $y]
+      [$buf findITerm A] connect $upstream
+      set upstream [new_clock_net "${tag}_net$index"]
+      [$buf findITerm X] connect $upstream
+      if {$head eq ""} {
+        set head $buf
+      }
+      incr index
+    }
+    $iterm connect $upstream
+    lappend chains $inst_name $head
+    puts [format "clock_balance: %s/clk by %d buffers over %.0f um" $inst_name $index [expr {$length / 1000.0}]]
+  }
+  refresh_timing
+
+  # 2. every block pin to the latest arrival
+  set latest 0.0
+  foreach {inst_name head} $chains {
+    set latest [expr {max($latest, [pin_arrival $inst_name clk])}]
+  }
+  set heads {}
+  foreach {inst_name head} $chains {
+    dict set heads $inst_name [delay_to_target $head "bclk_[regsub -all {[^A-Za-z0-9]} $inst_name _]" \
+      [list $inst_name clk] $latest 0.03]
+  }
+
+  # 3. the top's registers at the blocks' pins plus the blocks' insertion
+  set pins {}
+  foreach {inst_name head} $chains {
+    lappend pins [pin_arrival $inst_name clk]
+  }
+  set block_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+  set top_mean [mean_register_arrival $port]
+  set target [expr {$block_mean + $block_insertion}]
+  puts [format "clock_balance: block pins at %.3f ns (+%.3f inside), top registers at %.3f ns" \
+    $block_mean $block_insertion $top_mean]
+  if {$top_mean < $target} {
+    # a probe register: the top register whose arrival is nearest the mean
+    set probe [probe_register $port $top_mean]
+    set offset [expr {[pin_arrival {*}$probe] - $top_mean}]
+    delay_to_target $root clk_root $probe [expr {$target + $offset}] 0.03
+  } else {
+    set first [lindex $chains 0]
+    set shift [expr {$top_mean - $target}]
+    foreach {inst_name head} $chains {
+      delay_to_target [dict get $heads $inst_name] "bclk_[regsub -all {[^A-Za-z0-9]} $inst_name _]_all" \
+        [list $inst_name clk] [expr {[pin_arrival $inst_name clk] + $shift}] 0.03
+    }
+  }
+  report_block_clocks $port $block_insertion
+}
+
+proc probe_register {clock arrival} {
+  set best {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match RM_IHPSG13_* $ref] || $ref eq "bf_slice"} {
+      continue
+    }
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+      continue
+    }
+    set distance [expr {abs($value - $arrival)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [get_full_name [get_cells -of_objects $pin]] [get_name $pin]]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+proc report_block_clocks {clock block_insertion} {
+  set top_mean [mean_register_arrival $clock]
+  foreach entry $::block_clock_pins {
+    lassign $entry inst_name
+    set arrival [pin_arrival $inst_name clk]
+    puts [format "block clock: %s/clk at %.3f ns, its registers at about %.3f ns, top registers' mean %.3f ns" \
+      $inst_name $arrival [expr {$arrival + $block_insertion}] $top_mean]
+  }
+}

@@ -1,0 +1,116 @@
+# timing ECO on the routed database of a level, on sign-off's own extraction: the last hold and
+# setup misses that the flow's estimates did not see are repaired with the routing kept, and only
+# the nets whose pins changed are routed again. Run by flow.mk as a stage of its own:
+#   ECO_SOURCE   the routed database (the base variant's 6_final.odb)
+#   ECO_SPEF_DIR sign-off's parasitics of that database, one SPEF a corner
+#   RESULTS_DIR  the ECO variant's results: 6_1_fill.odb and .sdc, for the final report and GDS
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] clock_taps.tcl]
+read_db $::env(ECO_SOURCE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] via_rc.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# corner names of the flow against sign-off's
+set spef_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+proc read_signoff_spef {} {
+  foreach corner $::env(CORNERS) {
+    set spef $::env(ECO_SPEF_DIR)/[dict get $::spef_names $corner].spef
+    if {![file exists $spef]} {
+      error "eco: no sign-off extraction $spef"
+    }
+    read_spef -corner $corner $spef
+  }
+}
+proc report_eco {stage} {
+  puts "eco $stage, worst over the corners:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_checks -path_delay min -format end -group_path_count 5
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+read_signoff_spef
+report_eco before
+
+# the cells before the repair, to find what it changed
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+set margin_setup [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.03}]
+set margin_hold [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
+repair_design -slew_margin 10 -cap_margin 10
+# skew: the earliest registers get a buffer ahead of their clock pin (clock_taps.tcl)
+trim_clock_skew $::env(ECO_SKEW_TARGET)
+repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $margin_hold -skip_buffer_removal
+
+# a buffer at each port that switches: a port whose net meets a cell other than a buffer or delay
+# cell gets one (setup repair removes port buffers where it gains by it)
+set port_count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] ok x y
+  incr port_count
+  set created [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_port_buf$port_count -net_name eco_port_net$port_count]
+  puts "eco: [get_full_name $created] at port [$bterm getName]"
+}
+detailed_placement
+check_placement
+
+# the nets of every new, resized or moved cell lose their wires and are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+source $::env(FASTROUTE_TCL)
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "eco: unrouted nets after the ECO"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "eco: written $::env(RESULTS_DIR)/6_1_fill.odb"
