@@ -289,6 +289,14 @@ The tree is designed around three rules of the plan (section "Clocking"), in ``f
   pin sees the latest arrival within 30 ps. The top's own registers must then arrive at the slice pins' arrival plus
   the slice's mean insertion (from the slice views): delay cells go between the port and the tree's root, or at the
   head of every chain if the top's tree is the slower one. Arrivals are the slow corner's.
+* Retiming registers (top). The 32 retiming registers of the slice scan chains (``GROUP_CLOCK_REGISTERS``) sit at the
+  channel mouths beside the clock port, about 2 mm from the top's other registers. Left to the tree builder they were
+  reached through 30 levels and a repaired 1.4 ns wire (first trial of run T1). They leave the tree builder too and
+  get, in groups of 8 by position, chains of their own from one shared buffer on the port, with delay cells at the
+  head until the group meets the mean arrival of the top's other registers.
+* Last pass (top). Legalization and the new loads move the arrivals that the earlier steps met, so a last pass adds
+  delay only: the slice pins to the latest of them, the root to the slice pins plus the slice insertion, and each
+  register group to the top's new mean.
 
 Via resistance
 --------------
@@ -313,9 +321,13 @@ Timing ECO
 The flow's own extraction and sign-off's differ (R1: 0.68 ns on the worst setup path), so each level ends with an ECO
 on sign-off's extraction (``flow/common/eco.tcl``). It reads the routed base variant and sign-off's SPEF of each corner,
 removes the fillers, opens an incremental global route, repairs design rules, setup and hold with 30 ps of margin,
-legalizes, destroys the wires of every net whose cells were added, resized or moved, closes the incremental route,
-routes those nets in detail, fills and writes ``6_1_fill.odb`` of the variant ``eco``, whose final report and GDS
-follow as usual.
+gives a buffer to every input port whose net meets a cell other than a buffer (setup repair removes port buffers
+where it gains by it), legalizes, destroys the wires of every net whose cells were added, resized or moved, closes the
+incremental route, routes those nets in detail, repairs antennas with diodes and routes again (up to three rounds,
+and fails if any fault remains), fills and writes ``6_1_fill.odb`` of the variant ``eco``, whose final report and GDS
+follow as usual. Before the skew and timing repair, every register whose clock arrives more than ``ECO_SKEW_TARGET``
+(0.44 ns) ahead of the latest gets a buffer on its clock pin. Output ports get no ECO buffer: a buffer at an output
+pin also takes the inside loads of that net along, and on the slice it left two antenna faults (first ECO of run R3).
 
 Checks
 ------

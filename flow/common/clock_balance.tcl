@@ -36,6 +36,13 @@ proc new_clock_net {name} {
   return $net
 }
 
+proc is_group_register {pin} {
+  if {![info exists ::group_clock_pins] || [llength $::group_clock_pins] == 0} {
+    return 0
+  }
+  return [expr {[lsearch -exact $::group_clock_pins [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]] >= 0}]
+}
+
 proc pin_arrival {inst_name pin_name} {
   set arrival [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
   if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
@@ -102,7 +109,7 @@ proc mean_register_arrival {clock} {
   set values {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set ref [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match RM_IHPSG13_* $ref] || $ref eq "bf_slice"} {
+    if {[string match RM_IHPSG13_* $ref] || $ref eq "bf_slice" || [is_group_register $pin]} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -114,6 +121,90 @@ proc mean_register_arrival {clock} {
     error "clock_balance: no top register with a clock arrival"
   }
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# a chain of buffers from the port's net towards (to_x, to_y), in database units: up from the port to
+# the target's height, then across, one buffer every step and the first just inside the port;
+# returns the first buffer, the last net, the number of buffers and the length
+proc build_chain {port_net port_x port_y to_x to_y step_dbu buffer tag} {
+  set points {}
+  set length [expr {abs($to_y - $port_y) + abs($to_x - $port_x)}]
+  set count [expr {max(1, int(ceil(double($length) / $step_dbu)))}]
+  set vertical [expr {abs($to_y - $port_y)}]
+  for {set i 0} {$i < $count} {incr i} {
+    set along [expr {$i == 0 ? min(20000, $length) : $i * $step_dbu}]
+    if {$along <= $vertical} {
+      set x $port_x
+      set y [expr {$port_y + ($to_y > $port_y ? $along : -$along)}]
+    } else {
+      set y $to_y
+      set x [expr {$port_x + ($to_x > $port_x ? 1 : -1) * ($along - $vertical)}]
+    }
+    lappend points [list $x $y]
+  }
+  set upstream $port_net
+  set head {}
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set buf [new_cell $buffer "${tag}_buf$index" $x $y]
+    [$buf findITerm A] connect $upstream
+    set upstream [new_clock_net "${tag}_net$index"]
+    [$buf findITerm X] connect $upstream
+    if {$head eq ""} {
+      set head $buf
+    }
+    incr index
+  }
+  return [list $head $upstream $index $length]
+}
+
+# the registers taken off the tree by pre_cts.tcl (::group_clock_pins), in groups of at most 8 by
+# position, each group behind a chain of its own from the port, whose head gets delay cells until
+# the group's first register arrives at target (the mean arrival of the top's other registers)
+proc balance_register_groups {port step buffer target} {
+  set block [ord::get_db_block]
+  lassign [[$block findBTerm $port] getFirstPinLocation] ok port_x port_y
+  # one buffer on the port's net feeds every group chain, so that the port keeps a fanout of 8 at most
+  set shared [new_cell $buffer gclk_root $port_x $port_y]
+  [$shared findITerm A] connect [clock_port_net $port]
+  set port_net [new_clock_net gclk_root_net]
+  [$shared findITerm X] connect $port_net
+  set step_dbu [expr {int($step * [$block getDbUnitsPerMicron])}]
+  set located {}
+  foreach name $::group_clock_pins {
+    set iterm [[$block findInst $name] findITerm CLK]
+    lassign [$iterm getAvgXY] ok x y
+    lappend located [list $x $y $name]
+  }
+  # in order along x, then along y within each run of 8
+  set located [lsort -integer -index 0 $located]
+  set groups {}
+  for {set i 0} {$i < [llength $located]} {incr i 8} {
+    lappend groups [lsort -integer -index 1 [lrange $located $i [expr {$i + 7}]]]
+  }
+  set index 0
+  foreach group $groups {
+    set sx 0
+    set sy 0
+    foreach member $group {
+      incr sx [lindex $member 0]
+      incr sy [lindex $member 1]
+    }
+    set cx [expr {$sx / [llength $group]}]
+    set cy [expr {$sy / [llength $group]}]
+    set tag "gclk_$index"
+    lassign [build_chain $port_net $port_x $port_y $cx $cy $step_dbu $buffer $tag] head last count length
+    foreach member $group {
+      [[$block findInst [lindex $member 2]] findITerm CLK] connect $last
+    }
+    refresh_timing
+    set head [delay_to_target $head $tag [list [lindex $group 0 2] CLK] $target 0.03]
+    lappend ::group_chain_heads [list $tag $head [lindex $group 0 2]]
+    puts [format "clock_balance: %s drives %d registers by %d buffers over %.0f um" $tag [llength $group] $count \
+      [expr {$length / 1000.0}]]
+    incr index
+  }
 }
 
 proc balance_block_clocks {port step buffer block_insertion} {
@@ -139,36 +230,7 @@ proc balance_block_clocks {port step buffer block_insertion} {
     set iterm [[$block findInst $inst_name] findITerm clk]
     lassign [$iterm getAvgXY] ok pin_x pin_y
     set tag "bclk_[regsub -all {[^A-Za-z0-9]} $inst_name _]"
-    # points every step along the path, the first just inside the port
-    set points {}
-    set length [expr {abs($pin_y - $port_y) + abs($pin_x - $port_x)}]
-    set count [expr {max(1, int(ceil(double($length) / $step_dbu)))}]
-    for {set i 0} {$i < $count} {incr i} {
-      set along [expr {$i == 0 ? min(20000, $length) : $i * $step_dbu}]
-      set vertical [expr {abs($pin_y - $port_y)}]
-      if {$along <= $vertical} {
-        set x $port_x
-        set y [expr {$port_y + ($pin_y > $port_y ? $along : -$along)}]
-      } else {
-        set y $pin_y
-        set x [expr {$port_x + ($pin_x > $port_x ? 1 : -1) * ($along - $vertical)}]
-      }
-      lappend points [list $x $y]
-    }
-    set upstream $port_net
-    set head {}
-    set index 0
-    foreach point $points {
-      lassign $point x y
-      set buf [new_cell $buffer "${tag}_buf$index" $x $y]
-      [$buf findITerm A] connect $upstream
-      set upstream [new_clock_net "${tag}_net$index"]
-      [$buf findITerm X] connect $upstream
-      if {$head eq ""} {
-        set head $buf
-      }
-      incr index
-    }
+    lassign [build_chain $port_net $port_x $port_y $pin_x $pin_y $step_dbu $buffer $tag] head upstream index length
     $iterm connect $upstream
     lappend chains $inst_name $head
     puts [format "clock_balance: %s/clk by %d buffers over %.0f um" $inst_name $index [expr {$length / 1000.0}]]
@@ -185,6 +247,8 @@ proc balance_block_clocks {port step buffer block_insertion} {
     dict set heads $inst_name [delay_to_target $head "bclk_[regsub -all {[^A-Za-z0-9]} $inst_name _]" \
       [list $inst_name clk] $latest 0.03]
   }
+  set ::block_chain_heads $heads
+  set ::clock_root $root
 
   # 3. the top's registers at the blocks' pins plus the blocks' insertion
   set pins {}
@@ -200,13 +264,14 @@ proc balance_block_clocks {port step buffer block_insertion} {
     # a probe register: the top register whose arrival is nearest the mean
     set probe [probe_register $port $top_mean]
     set offset [expr {[pin_arrival {*}$probe] - $top_mean}]
-    delay_to_target $root clk_root $probe [expr {$target + $offset}] 0.03
+    set ::clock_root [delay_to_target $root clk_root $probe [expr {$target + $offset}] 0.03]
   } else {
     set first [lindex $chains 0]
     set shift [expr {$top_mean - $target}]
     foreach {inst_name head} $chains {
-      delay_to_target [dict get $heads $inst_name] "bclk_[regsub -all {[^A-Za-z0-9]} $inst_name _]_all" \
-        [list $inst_name clk] [expr {[pin_arrival $inst_name clk] + $shift}] 0.03
+      dict set ::block_chain_heads $inst_name [delay_to_target [dict get $heads $inst_name] \
+        "bclk_[regsub -all {[^A-Za-z0-9]} $inst_name _]_all" [list $inst_name clk] \
+        [expr {[pin_arrival $inst_name clk] + $shift}] 0.03]
     }
   }
   report_block_clocks $port $block_insertion
@@ -216,7 +281,7 @@ proc probe_register {clock arrival} {
   set best {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set ref [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match RM_IHPSG13_* $ref] || $ref eq "bf_slice"} {
+    if {[string match RM_IHPSG13_* $ref] || $ref eq "bf_slice" || [is_group_register $pin]} {
       continue
     }
     set value [get_property $pin arrival_max_rise]
@@ -239,4 +304,46 @@ proc report_block_clocks {clock block_insertion} {
     puts [format "block clock: %s/clk at %.3f ns, its registers at about %.3f ns, top registers' mean %.3f ns" \
       $inst_name $arrival [expr {$arrival + $block_insertion}] $top_mean]
   }
+}
+
+# the top's clock work after the tree: slice chains, register groups, then a last pass that adds
+# delay only, since each step moves the arrivals that the earlier ones met (legalization, loads):
+# the slice pins to the latest of them, the tree's root to the slice pins plus the slice insertion,
+# and every register group to the top registers' mean
+proc balance_top_clocks {} {
+  set handle [open $::env(BLOCK_INSERTION_FILE)]
+  set line [gets $handle]
+  close $handle
+  if {![regexp {^mean_register_arrival ([0-9.]+) } $line -> insertion] || $insertion <= 0} {
+    error "clock_balance: no block insertion in $::env(BLOCK_INSERTION_FILE): $line"
+  }
+  set ::block_insertion $insertion
+  set port $::env(BLOCK_CLOCK_PORT)
+  set ::group_chain_heads {}
+  balance_block_clocks $port $::env(BLOCK_CLOCK_STEP) $::env(BLOCK_CLOCK_BUFFER) $insertion
+  if {[info exists ::group_clock_pins] && [llength $::group_clock_pins] > 0} {
+    balance_register_groups $port $::env(BLOCK_CLOCK_STEP) $::env(BLOCK_CLOCK_BUFFER) [mean_register_arrival $port]
+  }
+  refresh_timing
+  set latest 0.0
+  dict for {inst_name head} $::block_chain_heads {
+    set latest [expr {max($latest, [pin_arrival $inst_name clk])}]
+  }
+  dict for {inst_name head} $::block_chain_heads {
+    dict set ::block_chain_heads $inst_name [delay_to_target $head \
+      "bclk_[regsub -all {[^A-Za-z0-9]} $inst_name _]_last" [list $inst_name clk] $latest 0.03]
+  }
+  set top_mean [mean_register_arrival $port]
+  set target [expr {$latest + $insertion}]
+  if {$top_mean < $target - 0.03} {
+    set probe [probe_register $port $top_mean]
+    set offset [expr {[pin_arrival {*}$probe] - $top_mean}]
+    set ::clock_root [delay_to_target $::clock_root clk_root_last $probe [expr {$target + $offset}] 0.03]
+  }
+  set top_mean [mean_register_arrival $port]
+  foreach entry $::group_chain_heads {
+    lassign $entry tag head probe
+    delay_to_target $head ${tag}_last [list $probe CLK] $top_mean 0.03
+  }
+  report_block_clocks $port $insertion
 }

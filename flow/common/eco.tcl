@@ -53,12 +53,14 @@ trim_clock_skew $::env(ECO_SKEW_TARGET)
 repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $margin_hold -skip_buffer_removal
 
-# a buffer at each port that switches: a port whose net meets a cell other than a buffer or delay
-# cell gets one (setup repair removes port buffers where it gains by it)
+# a buffer at each input port that switches: an input whose net meets a cell other than a buffer or
+# delay cell gets one (setup repair removes port buffers where it gains by it); outputs are left, as
+# a buffer at an output pin also takes the inside loads of the output's net along (run R3 before
+# this rule: two antenna faults on such a net)
 set port_count 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getIoType] ne "INPUT"} {
     continue
   }
   set bare 0
@@ -103,7 +105,17 @@ foreach {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 source $::env(FASTROUTE_TCL)
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+# rerouted nets can break the antenna rules again: diodes and another route, up to three rounds
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  puts "eco: antenna repair, round $round"
+  repair_antennas
+  detailed_route {*}$route_args
+}
+if {[check_antennas]} {
+  error "eco: antenna faults remain after three rounds of repair"
+}
 if {![design_is_routed]} {
   error "eco: unrouted nets after the ECO"
 }

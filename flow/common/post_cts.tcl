@@ -12,16 +12,9 @@ estimate_parasitics -placement
 # IHP's fanout limit on the tree
 split_clock_fanout 8
 
-# hardened blocks at the top: chains from the port, balanced against the blocks' own insertion
+# at the top: the slice pins and the registers kept apart from the tree (clock_balance.tcl)
 if {[info exists ::block_clock_pins] && [llength $::block_clock_pins] > 0} {
-  set handle [open $::env(BLOCK_INSERTION_FILE)]
-  set line [gets $handle]
-  close $handle
-  if {![regexp {^mean_register_arrival ([0-9.]+) } $line -> block_insertion] || $block_insertion <= 0} {
-    error "post_cts: no block insertion in $::env(BLOCK_INSERTION_FILE): $line"
-  }
-  balance_block_clocks $::env(BLOCK_CLOCK_PORT) $::env(BLOCK_CLOCK_STEP) $::env(BLOCK_CLOCK_BUFFER) \
-    $block_insertion
+  balance_top_clocks
 }
 
 # the early-clocked SRAMs
@@ -35,7 +28,7 @@ if {[info exists ::early_clock_pins] && [llength $::early_clock_pins] > 0} {
   report_early_clocks
 }
 if {[info exists ::block_clock_pins] && [llength $::block_clock_pins] > 0} {
-  report_block_clocks $::env(BLOCK_CLOCK_PORT) $block_insertion
+  report_block_clocks $::env(BLOCK_CLOCK_PORT) $::block_insertion
 }
 
 repair_timing_helper

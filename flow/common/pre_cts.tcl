@@ -52,3 +52,38 @@ if {[info exists ::env(BLOCK_CLOCK_MASTERS)] && $::env(BLOCK_CLOCK_MASTERS) ne "
     error "pre_cts: no instance of $::env(BLOCK_CLOCK_MASTERS)"
   }
 }
+
+# registers named by GROUP_CLOCK_REGISTERS (glob patterns on instance names) leave the clock net too:
+# at the top these are the retiming registers of the slice scan chains at the channel mouths, beside
+# the clock port and far from the top's other registers, which the tree builder reached through
+# 30 levels and a 1.4 ns wire; clock_balance.tcl gives them short chains of their own
+set ::group_clock_pins {}
+if {[info exists ::env(GROUP_CLOCK_REGISTERS)] && $::env(GROUP_CLOCK_REGISTERS) ne ""} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set matched 0
+    foreach pattern $::env(GROUP_CLOCK_REGISTERS) {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    # registers only: repair may have given other cells names that match
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    if {[$iterm getNet] eq "NULL"} {
+      error "pre_cts: $name has no connected CLK"
+    }
+    lappend ::group_clock_pins $name
+    $iterm disconnect
+  }
+  if {[llength $::group_clock_pins] == 0} {
+    error "pre_cts: no register matches $::env(GROUP_CLOCK_REGISTERS)"
+  }
+  puts "pre_cts: [llength $::group_clock_pins] registers taken off the tree builder for chains of their own"
+}

@@ -89,6 +89,9 @@ export BLOCK_CLOCK_PORT = clk
 export BLOCK_CLOCK_STEP = 500
 export BLOCK_CLOCK_BUFFER = sg13g2_buf_16
 export BLOCK_INSERTION_FILE = $(SLICE_VIEWS)/bf_slice_clock_slow.txt
+# the retiming registers of the slice scan chains sit at the channel mouths beside the clock port,
+# far from the other top registers: chains of their own, at the top registers' mean arrival
+export GROUP_CLOCK_REGISTERS = slice_scan_in*DFF* slice_scan_out_q*DFF*
 export PRE_CTS_TCL = $(FIGEAC_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(FIGEAC_ROOT)/flow/common/post_cts.tcl
 
