@@ -15,6 +15,7 @@ SIGNOFF_SPEF = build/signoff/$(1)/parasitics/$(2).spef
 signoff: bf_slice-eco figeac_bf-eco
 	signoff run signoff/bf_slice.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/figeac_bf.toml -j $(SIGNOFF_CORES)
+	$(MAKE) check-floorplan
 	$(MAKE) own-checks \
 	  TOP_SPEF_SLOW=$(call SIGNOFF_SPEF,figeac_bf,slow_1p08V_125C) TOP_SPEF_FAST=$(call SIGNOFF_SPEF,figeac_bf,fast_1p32V_m40C) \
 	  SLICE_SPEF_SLOW=$(call SIGNOFF_SPEF,bf_slice,slow_1p08V_125C) SLICE_SPEF_FAST=$(call SIGNOFF_SPEF,bf_slice,fast_1p32V_m40C)

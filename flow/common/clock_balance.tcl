@@ -306,6 +306,73 @@ proc report_block_clocks {clock block_insertion} {
   }
 }
 
+# the tree builder joins the port to its root by a long wire with few repeaters (wire* cells), whose
+# delay hardly changes from the slow corner to the fast one while the slice chains' does: the top's
+# registers then arrived relatively late at the fast corner and slice-to-top links missed hold. The
+# repeaters go, and a chain of buffers one every step, like the slice chains, takes their place.
+proc rebuild_root_trunk {port step buffer} {
+  set block [ord::get_db_block]
+  set port_net [clock_port_net $port]
+  set removed 0
+  while {1} {
+    set sinks {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] == 0} {
+      error "clock_balance: no cell on the $port net"
+    }
+    if {[llength $sinks] != 1} {
+      break
+    }
+    set inst [[lindex $sinks 0] getInst]
+    if {![string match wire* [$inst getName]]} {
+      break
+    }
+    set out_net [[$inst findITerm X] getNet]
+    set moved {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend moved $iterm
+      }
+    }
+    [lindex $sinks 0] disconnect
+    [$inst findITerm X] disconnect
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    incr removed
+  }
+  # the chain ends at the centre of the cells that the repeaters fed
+  set sx 0
+  set sy 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] ok x y
+    incr sx $x
+    incr sy $y
+  }
+  set root_x [expr {$sx / [llength $sinks]}]
+  set root_y [expr {$sy / [llength $sinks]}]
+  lassign [[$block findBTerm $port] getFirstPinLocation] ok port_x port_y
+  set step_dbu [expr {int($step * [$block getDbUnitsPerMicron])}]
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  lassign [build_chain $port_net $port_x $port_y $root_x $root_y $step_dbu $buffer rclk] head last count length
+  foreach iterm $sinks {
+    $iterm connect $last
+  }
+  refresh_timing
+  set root_iterm [lindex $sinks 0]
+  puts [format "clock_balance: %d repeaters between the port and %d tree cells replaced by %d buffers over %.0f um" \
+    $removed [llength $sinks] $count [expr {$length / 1000.0}]]
+}
+
 # the top's clock work after the tree: slice chains, register groups, then a last pass that adds
 # delay only, since each step moves the arrivals that the earlier ones met (legalization, loads):
 # the slice pins to the latest of them, the tree's root to the slice pins plus the slice insertion,
@@ -320,6 +387,7 @@ proc balance_top_clocks {} {
   set ::block_insertion $insertion
   set port $::env(BLOCK_CLOCK_PORT)
   set ::group_chain_heads {}
+  rebuild_root_trunk $port $::env(BLOCK_CLOCK_STEP) $::env(BLOCK_CLOCK_BUFFER)
   balance_block_clocks $port $::env(BLOCK_CLOCK_STEP) $::env(BLOCK_CLOCK_BUFFER) $insertion
   if {[info exists ::group_clock_pins] && [llength $::group_clock_pins] > 0} {
     balance_register_groups $port $::env(BLOCK_CLOCK_STEP) $::env(BLOCK_CLOCK_BUFFER) [mean_register_arrival $port]
