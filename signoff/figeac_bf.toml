@@ -58,3 +58,46 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+# APB: no register holds a bit above 19 but ID, whose set bits there are 22, 25, 26 and 30, so these
+# read bits are 0 whatever the address (interface specification, register map)
+[[allow]]
+what = "constant_output"
+names = ["prdata[20]", "prdata[21]", "prdata[23]", "prdata[24]", "prdata[27]", "prdata[28]", "prdata[29]", "prdata[31]"]
+reason = "read-data bits that no register drives: 0 in every register"
+
+# APB inputs that the register map has no use for: no writable bit above 19, so neither byte lane 3
+# nor write data 31 to 20; pprot is ignored (interface specification, APB)
+[[allow]]
+what = "unread_input"
+names = ["pprot", "pstrb[3]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no register bit takes them"
+
+# resets: each port reaches only its own two-stage reset synchronizer (rst_ctrl); in shift mode the
+# test bypass takes the synchronizers out and only the chains shift
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_ctrl.u_core_sync.q", "u_rst_ctrl.u_core_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_rst_ctrl.u_apb_sync.q", "u_rst_ctrl.u_apb_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the pclk reset synchronizer"
+
+# cdc: four-phase request and acknowledge, each through a two-stage synchronizer (sync_2ff)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.config_ack", "u_cdc.config_request", "u_cdc.status_ack", "u_cdc.status_request"]
+reason = "handshake request and acknowledge of the configuration and status transfers"
+
+# cdc data: held in its source domain while a request is up, and taken in the other domain only under
+# a clock gate or select that follows from the synchronized request (config_capture, status_arrive)
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.config_hold", "u_cdc.status_hold", "u_cdc.frames_apb"]
+reason = "held data, captured on the synchronized request of the same transfer"

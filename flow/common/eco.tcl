@@ -53,19 +53,35 @@ trim_clock_skew $::env(ECO_SKEW_TARGET)
 repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $margin_hold -skip_buffer_removal
 
-# a buffer at each input port that switches: an input whose net meets a cell other than a buffer or
-# delay cell gets one (setup repair removes port buffers where it gains by it); outputs are left, as
-# a buffer at an output pin also takes the inside loads of the output's net along (run R3 before
-# this rule: two antenna faults on such a net)
+# a buffer at each port that switches: an input whose net meets a cell other than a buffer or delay
+# cell gets one (setup repair removes port buffers where it gains by it), and so does an output
+# driven by another cell if the port is its net's only load; an output net with inside loads is
+# left, as the buffer would take those loads along (run R3 before this rule: two antenna faults)
 set port_count 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getIoType] ne "INPUT"} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
     continue
   }
   set bare 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {![regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+  } elseif {[$bterm getIoType] eq "OUTPUT" && [llength [$net getBTerms]] == 1} {
+    set drivers {}
+    set inside_loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } else {
+        incr inside_loads
+      }
+    }
+    if {$inside_loads == 0 && [llength $drivers] == 1 &&
+        ![regexp {^sg13g2_(buf|dlygate)} [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
       set bare 1
     }
   }
@@ -113,8 +129,10 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
-if {[check_antennas]} {
-  error "eco: antenna faults remain after three rounds of repair"
+# what the diodes could not mend is left to sign-off's antenna check, which fails on it
+set remaining [check_antennas]
+if {$remaining} {
+  puts "eco: $remaining antenna faults remain after three rounds of repair"
 }
 if {![design_is_routed]} {
   error "eco: unrouted nets after the ECO"

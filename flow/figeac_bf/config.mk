@@ -19,7 +19,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 11428
 # memories and the hardened slice
 TOP_SRAMS = RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(TOP_SRAMS),$(SRAM_REF)/lef/$(m).lef) $(SLICE_VIEWS)/bf_slice.lef
-export ADDITIONAL_GDS = $(foreach m,$(TOP_SRAMS),$(SRAM_REF)/gds/$(m).gds)
+# the slice's layout is its final (ECO) GDS
+export ADDITIONAL_GDS = $(foreach m,$(TOP_SRAMS),$(SRAM_REF)/gds/$(m).gds) \
+  $(WORK_HOME)/results/ihp-sg13g2/bf_slice/eco/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_REF)/lib/$(m)_slow_1p08V_125C.lib) $(SLICE_VIEWS)/bf_slice_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_REF)/lib/$(m)_fast_1p32V_m55C.lib) $(SLICE_VIEWS)/bf_slice_fast.lib
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_REF)/lib/$(m)_typ_1p20V_25C.lib) $(SLICE_VIEWS)/bf_slice_typ.lib
@@ -104,6 +106,8 @@ export PRE_FINAL_REPORT_TCL = $(FIGEAC_ROOT)/flow/common/via_rc.tcl
 # the stock metrics reports take minutes a stage; sign-off and the project's scripts report instead
 export SKIP_REPORT_METRICS = 1
 
-# timing ECO on sign-off's extraction (eco.tcl): registers more than this ahead of the latest get a
-# buffer on their clock pin, so that the skew stays inside the 0.5 ns of the plan with some margin
-export ECO_SKEW_TARGET = 0.44
+# timing ECO on sign-off's extraction (eco.tcl) without the skew trim: the top's registers are balanced
+# against the slices by clock_balance.tcl, and a trim towards the latest top register breaks that
+# balance (first ECO of run T1: 2,088 trim buffers, hold -0.33 ns on slice-to-beam paths and 346
+# clock pins over the slew limit); a target beyond any arrival trims nothing
+export ECO_SKEW_TARGET = 100

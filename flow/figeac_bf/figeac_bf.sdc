@@ -70,16 +70,21 @@ for {set bit 0} {$bit < 21} {incr bit} {
 }
 
 if {$mode eq "shift"} {
-  set_input_delay {*}$core_outside -max 20.0 [get_ports {rst_n scan_en test_mode}]
-  set_input_delay {*}$core_outside -min 0.0 [get_ports {rst_n scan_en test_mode}]
+  set_input_delay {*}$core_outside -max 20.0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
   set_input_delay {*}$core_outside -max 20.0 [concat $core_in $core_scan_in]
   set_input_delay {*}$core_outside -min 0.0 [concat $core_in $core_scan_in]
   set_output_delay {*}$core_outside -max 20.0 [concat $core_out $core_scan_out]
   set_output_delay {*}$core_outside -min 0.0 [concat $core_out $core_scan_out]
-  set_input_delay {*}$apb_outside -max 20.0 [concat [get_ports presetn] $apb_in [get_ports {scan_in[4]}]]
-  set_input_delay {*}$apb_outside -min 0.0 [concat [get_ports presetn] $apb_in [get_ports {scan_in[4]}]]
+  set_input_delay {*}$apb_outside -max 20.0 [concat $apb_in [get_ports {scan_in[4]}]]
+  set_input_delay {*}$apb_outside -min 0.0 [concat $apb_in [get_ports {scan_in[4]}]]
   set_output_delay {*}$apb_outside -max 20.0 [concat $apb_out [get_ports {scan_out[4]}]]
   set_output_delay {*}$apb_outside -min 0.0 [concat $apb_out [get_ports {scan_out[4]}]]
+  # the resets stay asynchronous in shift, as in func: no port budget, the bound of one clk period of
+  # func, and no hold or removal relation to either clock (the tester holds them at 1 while the chains
+  # shift, so no release falls near a shift edge)
+  set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n presetn}]
+  set_false_path -hold -from [get_ports {rst_n presetn}]
 } else {
   # stft
   set stft_in [get_ports {stft_data[*] stft_valid stft_first stft_frame[*]}]
