@@ -294,6 +294,10 @@ The tree is designed around three rules of the plan (section "Clocking"), in ``f
   reached through 30 levels and a repaired 1.4 ns wire (first trial of run T1). They leave the tree builder too and
   get, in groups of 8 by position, chains of their own from one shared buffer on the port, with delay cells at the
   head until the group meets the mean arrival of the top's other registers.
+* Root trunk (top). The tree builder joins the port to its root by a long wire with a few repeaters, whose delay
+  hardly shrinks at the fast corner while the slice chains' does, so the top registers arrived relatively late there
+  and slice-to-top links missed hold. Those repeaters are replaced by a chain of ``sg13g2_buf_16`` every 500 um, like
+  the slice chains (second trial of run T1).
 * Last pass (top). Legalization and the new loads move the arrivals that the earlier steps met, so a last pass adds
   delay only: the slice pins to the latest of them, the root to the slice pins plus the slice insertion, and each
   register group to the top's new mean.
@@ -321,13 +325,17 @@ Timing ECO
 The flow's own extraction and sign-off's differ (R1: 0.68 ns on the worst setup path), so each level ends with an ECO
 on sign-off's extraction (``flow/common/eco.tcl``). It reads the routed base variant and sign-off's SPEF of each corner,
 removes the fillers, opens an incremental global route, repairs design rules, setup and hold with 30 ps of margin,
-gives a buffer to every input port whose net meets a cell other than a buffer (setup repair removes port buffers
-where it gains by it), legalizes, destroys the wires of every net whose cells were added, resized or moved, closes the
+gives a buffer to every input port whose net meets a cell other than a buffer, and to every output port that is the
+only load of a net driven by another cell (setup repair removes port buffers where it gains by it; an output net with
+inside loads is left, since a buffer at the pin would take those loads along, which left two antenna faults in the
+first ECO of run R3), legalizes, destroys the wires of every net whose cells were added, resized or moved, closes the
 incremental route, routes those nets in detail, repairs antennas with diodes and routes again (up to three rounds,
-and fails if any fault remains), fills and writes ``6_1_fill.odb`` of the variant ``eco``, whose final report and GDS
-follow as usual. Before the skew and timing repair, every register whose clock arrives more than ``ECO_SKEW_TARGET``
-(0.44 ns) ahead of the latest gets a buffer on its clock pin. Output ports get no ECO buffer: a buffer at an output
-pin also takes the inside loads of that net along, and on the slice it left two antenna faults (first ECO of run R3).
+and leaves what remains to sign-off's antenna check), fills and writes ``6_1_fill.odb`` of the variant ``eco``, whose
+final report and GDS follow as usual. In the slice, before the skew and timing repair, every register whose clock
+arrives more than ``ECO_SKEW_TARGET`` (0.44 ns) ahead of the latest gets a buffer on its clock pin. The top sets the
+target beyond any arrival, so that nothing is trimmed there: its registers are balanced against the slices, and a
+trim towards the latest top register broke that balance in the first ECO of run T1 (2,088 buffers, hold -0.33 ns on
+slice-to-beam paths, 346 clock pins over the slew limit).
 
 Checks
 ------

@@ -339,4 +339,37 @@ ceiling).
 The slice outline follows from the placed area. At commit 651557b the slice placed 796,000 um2 of standard cells and
 1,076,000 um2 of SRAM. Allowing 15% for the clock tree and repair, 52% utilization needs a core of about 3.83 mm2,
 which gives a die of 2,150 x 1,820 um with the SRAM pair along the south edge. The top die follows as 6,650 x 3,720 um
-(flow notes). This outline stands until RTL freeze.
+(flow notes).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 37b347b, the last commit that changed ``rtl/``. The first full pass to GDS at both levels
+(runs R3 and T1 in ``runs/``) called for one RTL change, which is not made yet: the top's gate-level simulation fails
+on assertions of ``link_tx``, ``link_rx`` and ``cov_update`` that fire from the ones and random initial states before
+the first reset reaches the slices (T1, sign-off gatesim: "link_tx.sv:100: Assertion failed" and "cov_update.sv:353:
+Assertion failed"). The fix guards those assertions with a flag set by the first reset and adds no logic, but it
+changes ``rtl/slice`` and so rebuilds the slice and needs its sign-off again. Every other miss of the pass lay in the
+clock tree, the repair or the constraints. A later change to ``rtl/`` needs the report line that calls for it.
+
+The outlines stand as follows, from the areas measured on the routed slice (run R3, after tree, repair, routing and
+the timing ECO) and on the routed top (run T1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Measured area
+   * - ``bf_slice``
+     - die 2,150 x 1,820 um; core 2,134.56 x 1,803.06 um (3,848,740 um2)
+     - 931,410 um2 of standard cells (54,027 placed cells as sign-off counts them) and 1,076,448 um2
+       of SRAM: 52.17% of the core (sign-off's placement figure)
+   * - ``figeac_bf``
+     - bounding box 6,650 x 3,720 um; notch x > 3,990 um and y > 2,046 um (2,660 x 1,674 um), leaving an L of
+       20,285,160 um2
+     - 431,686 um2 of standard cells (22,599 cells, taps and antenna diodes included, fill left out) and
+       16,171,761 um2 of macros (the four slices and the two top SRAMs): 81.9% of the L's die area
+
+The slice is sized for 52% utilization and lands at 52.17%, so its outline stays 2,150 x 1,820 um, and the top's
+follows from it (flow notes, section "Floorplan").

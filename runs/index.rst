@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run below was made with ``make`` from the commit named, on 4 to 8 threads. Slack at placement is from
+Every run below was made with ``make`` from the commit named, on 4 to 8 threads (R3 and T1: see their records for
+the stage stamps that were written again without rerunning a stage). Slack at placement is from
 ``scripts/placed_slack.tcl`` on the placed database: wires estimated from placement, ideal clocks, both corners, 5%
 derates and the specification's uncertainties. Hold at placement is before any hold repair. Area is the placement
 report's design area (cells and SRAMs) and its utilization of the core. Top figures rest on the abstract and timing
@@ -98,3 +99,25 @@ views of the placed slice, so they are estimates, and they time the top's own re
      - 0 (router)
      - 1,989,692, 51.7% after global route
      - ``r1_slice_routed.rst``
+   * - R3
+     - ``bf_slice``
+     - ba1a0f3
+     - GDS, designed tree, timing ECO; whole sign-off
+     - +0.585 (sign-off)
+     - 0.00
+     - +0.066 (sign-off, fast)
+     - 0
+     - 0 (sign-off)
+     - 2,007,858, 52.17%
+     - ``r3_slice_routed.rst``
+   * - T1
+     - ``figeac_bf``
+     - 4bacdc1
+     - GDS, designed tree, timing ECO; whole sign-off
+     - +0.991 (sign-off, views)
+     - 0.00
+     - +0.037 (sign-off)
+     - 0
+     - 0 (router); sign-off DRC not finished at this record
+     - 16,603,447 (cells and macros)
+     - ``t1_top_routed.rst``

@@ -7,7 +7,10 @@ threads up to the GDS of the base variant and on 8 threads for the ECO. The file
 from those of commit 120d3a3 only in parts that the slice's stages do not run: the top's chain buffer setting in
 ``post_cts.tcl``, the top's antenna diodes in ``block_antennas.tcl``, the ECO's skew trim in ``clock_taps.tcl`` and
 ``ECO_SKEW_TARGET`` in the configuration. The stage stamps were written again for the committed files without running
-the stages again.
+the stages again. The same was done after three later changes that the slice's stages do not act on: the top's
+register groups in ``pre_cts.tcl`` and ``post_cts.tcl``, and in ``eco.tcl`` the buffer for an output port that is its
+net's only load (every slice output already passes sign-off's port-buffer item, so the rule adds nothing to the slice)
+and a message in place of an error for antenna faults left after repair (none is left in the slice).
 
 Clock tree
 ----------
