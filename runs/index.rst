@@ -118,6 +118,6 @@ views of the placed slice, so they are estimates, and they time the top's own re
      - 0.00
      - +0.037 (sign-off)
      - 0
-     - 0 (router); sign-off DRC not finished at this record
+     - 0 (router and sign-off)
      - 16,603,447 (cells and macros)
      - ``t1_top_routed.rst``

@@ -82,7 +82,8 @@ Whole sign-off run
 ------------------
 
 ``signoff run signoff/figeac_bf.toml -j 12 --record`` on the final database (variant ``eco``), after the slice's
-passing run. Its lines, notes shortened:
+passing run, took 68 minutes (DRC 61 of them) and wrote the top's rows of ``runs/signoff.csv``. Its lines, notes
+shortened:
 
 .. code-block:: text
 
@@ -100,8 +101,32 @@ passing run. Its lines, notes shortened:
    FAIL  gatesim      0 of 16 items passed
            fail synth/test=workload,seed=1: fails from ones: %Error: link_tx.sv:100: Assertion failed in figeac_bf_tb.dut.u_u_slice...
            fail final/test=workload,seed=1: fails from seed1, ones: %Error: cov_update.sv:353: Assertion failed in figeac_bf_tb.dut.u_u_slice0...
-   PASS  power, macros, ir, rtl, lvs, mutants, routing
-   drc: still running when this record was written (the check began at 09:27 UTC)
+   PASS  power, macros, ir, rtl, lvs, mutants, routing, drc, levels, goals
+   SIGNOFF FAIL figeac_bf (not signed off): 26 passed; failed: gatesim, clocks, electrical, constrained; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: Figures of the run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup / hold slack (the slices by their views)
+     - +0.991 ns / +0.037 ns
+   * - clock latency (mean of the top's registers, slow) and skew among them
+     - 3.521 ns, 1.184 ns
+   * - registers on port paths from the mean
+     - 0.887 ns (at most 0.5 ns)
+   * - static IR drop
+     - 0.067%, fed over the TopMetal2 pins
+   * - power on the workload, each slice with its own run
+     - 103.7 mW
+   * - DRC, router violations
+     - 0, 0
+   * - coverage (lines, branches)
+     - 98.2%, 96.7%
+   * - mutants (all, control)
+     - 93.3%, 75.0%
+   * - cells over both levels
+     - 164,604
 
 ``constrained`` failed on the shift-mode constraints of ``rst_n`` and ``presetn``, which had a port budget and a hold
 cut. The SDC now treats both as asynchronous in shift as in func (a bound of one clk period, no budget, no hold); with
@@ -139,6 +164,7 @@ Run on the final netlists of both levels and on sign-off's extraction of each (`
 
 With sign-off's extraction the top tree's own registers arrive at 3.42 to 4.09 ns (median 3.72 ns), 0.6 ns earlier
 than the tree step estimated, while the retiming registers behind their delay cells arrive at 4.59 to 4.64 ns and the
-slice registers between: the flat skew of 1.225 ns is the top's. Each of the project's checks was also run on its bad
+slice registers between: the flat skew of 1.225 ns is the top's. ``scripts/report_figures.py`` on both whole runs
+passes: IR drop 0.063% in the slice and 0.067% at the top (each at most 1.5%), slice utilization 52.17%. Each of the project's checks was also run on its bad
 input in ``tests/cases`` in the same session and failed there as it must (four-state, scan shift, TopMetal2 spacing,
 report figures, flat timing, clock report).

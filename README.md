@@ -9,8 +9,7 @@ placed instances of one hardened bin slice (`bf_slice`, 2,150 x 1,820 um), 14 SR
 ![figeac_bf routed (run T1), from its GDS](runs/figeac_bf_t1_routed.png)
 
 **Status.** The slice is signed off: `signoff run signoff/bf_slice.toml` ends in `SIGNOFF PASS` on the routed slice
-of run R3 (commit ba1a0f3). The top is routed to GDS (run T1) and is not signed off: its whole `signoff run` (DRC
-still running when this was written) fails
+of run R3 (commit ba1a0f3). The top is routed to GDS (run T1) and is not signed off: its whole `signoff run` fails
 electrical (two output port buffers), clocks (port skew and one clock pin's slew) and gatesim (slice assertions that
 fire before the first reset), and the flat clock skew over both levels is 1.225 ns at the slow corner against 0.7 ns.
 That run also failed constrained on the shift-mode reset constraints, mended since and passing in a run of the
@@ -40,12 +39,13 @@ Slow corner 1.08 V 125 C with 5% OCV unless stated. Runs are in `runs/index.rst`
 | hold buffers | under 10% of cell area per level | 2.8% at the top and in each slice instance | T1, `make clock-report` | closed |
 | utilization per slice | 52% | 52.17% | R3 sign-off (placement) | closed |
 | plain channels between slices | at most 40 um | 39.6 um (south row), 39.7 um (rows) | `make check-floorplan`, P5 | closed |
-| static IR drop | 1.5% top, 1.5% slice | slice 0.063%, top 0.07% (VSS 0.80 mV, VDD 0.75 mV, fed over its TopMetal2 pins) | R3, T1 sign-off (ir) | closed |
+| static IR drop | 1.5% top, 1.5% slice | slice 0.063%, top 0.067% (fed over its TopMetal2 pins) | R3, T1 sign-off (ir), `make report-figures` | closed |
 | TopMetal2 spacing TM2.bR | no violation | 74 TopMetal2 polygons, none too close | T1, `make tm2-spacing` | closed |
 | scan | 4 chains a slice, 4 clk + 1 pclk at the top, slice chains retimed | 21 chains shifted through on the final netlists, 10,775 checks, 0 failures | T1, `make scan-shift` | closed |
 | reset | no control output unknown after reset | four-state simulation passes on the final netlists of both levels | T1, `make fourstate-netlist` | closed |
-| coverage | 90% lines and branches | 98.0% lines, 97.2% branches (slice); the top passes the same 90% bars (sign-off coverage) | R3, T1 sign-off; in CI | closed |
-| top detailed route | no violation | 0 router violations | T1 | closed |
+| coverage | 90% lines and branches | 98.0% lines, 97.2% branches (slice); 98.2%, 96.7% (top) | R3, T1 sign-off; in CI | closed |
+| top detailed route and DRC | no violation | 0 router violations; sign-off DRC passes (main and extra rules) | T1 | closed |
+| top LVS, equivalence, IR, power | pass | pass; 103.7 mW on the workload | T1 sign-off | closed |
 | top gate-level simulation | pass | 16 of 16 runs fail on slice assertions before the first reset | T1 sign-off (gatesim) | open |
 | cells | 18,000 a slice, 12,000 top (plan) | slice 46,859 synthesized cells; top 22,599 placed cells | R3, T1 | over the plan, inside the sign-off size bar |
 
