@@ -36,6 +36,11 @@ proc new_clock_net {name} {
   return $net
 }
 
+# the name stem of the chain that feeds a block instance's clock pin
+proc chain_tag {inst_name} {
+  return "bclk_[regsub -all {[^A-Za-z0-9]} $inst_name _]"
+}
+
 proc is_group_register {pin} {
   if {![info exists ::group_clock_pins] || [llength $::group_clock_pins] == 0} {
     return 0
@@ -229,7 +234,7 @@ proc balance_block_clocks {port step buffer block_insertion} {
     lassign $entry inst_name net_name
     set iterm [[$block findInst $inst_name] findITerm clk]
     lassign [$iterm getAvgXY] ok pin_x pin_y
-    set tag "bclk_[regsub -all {[^A-Za-z0-9]} $inst_name _]"
+    set tag [chain_tag $inst_name]
     lassign [build_chain $port_net $port_x $port_y $pin_x $pin_y $step_dbu $buffer $tag] head upstream index length
     $iterm connect $upstream
     lappend chains $inst_name $head
@@ -244,7 +249,7 @@ proc balance_block_clocks {port step buffer block_insertion} {
   }
   set heads {}
   foreach {inst_name head} $chains {
-    dict set heads $inst_name [delay_to_target $head "bclk_[regsub -all {[^A-Za-z0-9]} $inst_name _]" \
+    dict set heads $inst_name [delay_to_target $head [chain_tag $inst_name] \
       [list $inst_name clk] $latest 0.03]
   }
   set ::block_chain_heads $heads
@@ -266,11 +271,10 @@ proc balance_block_clocks {port step buffer block_insertion} {
     set offset [expr {[pin_arrival {*}$probe] - $top_mean}]
     set ::clock_root [delay_to_target $root clk_root $probe [expr {$target + $offset}] 0.03]
   } else {
-    set first [lindex $chains 0]
     set shift [expr {$top_mean - $target}]
     foreach {inst_name head} $chains {
       dict set ::block_chain_heads $inst_name [delay_to_target [dict get $heads $inst_name] \
-        "bclk_[regsub -all {[^A-Za-z0-9]} $inst_name _]_all" [list $inst_name clk] \
+        "[chain_tag $inst_name]_all" [list $inst_name clk] \
         [expr {[pin_arrival $inst_name clk] + $shift}] 0.03]
     }
   }
@@ -368,7 +372,6 @@ proc rebuild_root_trunk {port step buffer} {
     $iterm connect $last
   }
   refresh_timing
-  set root_iterm [lindex $sinks 0]
   puts [format "clock_balance: %d repeaters between the port and %d tree cells replaced by %d buffers over %.0f um" \
     $removed [llength $sinks] $count [expr {$length / 1000.0}]]
 }
@@ -399,7 +402,7 @@ proc balance_top_clocks {} {
   }
   dict for {inst_name head} $::block_chain_heads {
     dict set ::block_chain_heads $inst_name [delay_to_target $head \
-      "bclk_[regsub -all {[^A-Za-z0-9]} $inst_name _]_last" [list $inst_name clk] $latest 0.03]
+      "[chain_tag $inst_name]_last" [list $inst_name clk] $latest 0.03]
   }
   set top_mean [mean_register_arrival $port]
   set target [expr {$latest + $insertion}]

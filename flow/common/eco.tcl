@@ -57,6 +57,9 @@ repair_timing -hold -hold_margin $margin_hold -skip_buffer_removal
 # cell gets one (setup repair removes port buffers where it gains by it), and so does an output
 # driven by another cell if the port is its net's only load; an output net with inside loads is
 # left, as the buffer would take those loads along (run R3 before this rule: two antenna faults)
+proc is_buffer_cell {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
 set port_count 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -66,7 +69,7 @@ foreach bterm [$block getBTerms] {
   set bare 0
   if {[$bterm getIoType] eq "INPUT"} {
     foreach iterm [$net getITerms] {
-      if {![regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+      if {![is_buffer_cell [$iterm getInst]]} {
         set bare 1
       }
     }
@@ -81,7 +84,7 @@ foreach bterm [$block getBTerms] {
       }
     }
     if {$inside_loads == 0 && [llength $drivers] == 1 &&
-        ![regexp {^sg13g2_(buf|dlygate)} [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+        ![is_buffer_cell [[lindex $drivers 0] getInst]]} {
       set bare 1
     }
   }

@@ -80,11 +80,6 @@ if {$mode eq "shift"} {
   set_input_delay {*}$apb_outside -min 0.0 [concat $apb_in [get_ports {scan_in[4]}]]
   set_output_delay {*}$apb_outside -max 20.0 [concat $apb_out [get_ports {scan_out[4]}]]
   set_output_delay {*}$apb_outside -min 0.0 [concat $apb_out [get_ports {scan_out[4]}]]
-  # the resets stay asynchronous in shift, as in func: no port budget, the bound of one clk period of
-  # func, and no hold or removal relation to either clock (the tester holds them at 1 while the chains
-  # shift, so no release falls near a shift edge)
-  set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n presetn}]
-  set_false_path -hold -from [get_ports {rst_n presetn}]
 } else {
   # stft
   set stft_in [get_ports {stft_data[*] stft_valid stft_first stft_frame[*]}]
@@ -129,15 +124,11 @@ if {$mode eq "shift"} {
   set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[4]}]
   set_output_delay {*}$apb_outside -max $apb_test_budget [get_ports {scan_out[4]}]
   set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[4]}]
-
-  # resets
-  # rst_n is asynchronous and reaches only the reset synchronizers in func, so it gets a bound
-  # of one clk period in place of a budget
-  set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_n]
-  # an asynchronous reset has no hold relation to any clock; the bound above still holds
-  set_false_path -hold -from [get_ports rst_n]
-  # presetn likewise, into the pclk reset synchronizer
-  set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports presetn]
-  # an asynchronous reset has no hold relation to any clock; the bound above still holds
-  set_false_path -hold -from [get_ports presetn]
 }
+
+# resets, in every mode: rst_n and presetn are asynchronous and reach only their reset
+# synchronizers (rst_ctrl), so each gets a bound of one clk period of func in place of a budget, and
+# no hold or removal relation to either clock; in shift the tester holds them at 1 while the chains
+# shift, so no release falls near a shift edge
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
