@@ -28,26 +28,26 @@ Slow corner 1.08 V 125 C with 5% OCV unless stated. Runs are in `runs/index.rst`
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | R3, ba1a0f3 | closed |
 | core clock 87.5 MHz, slice | 0 ns slack | setup +0.585 ns (slow), hold +0.066 ns (fast), shift setup +24.99 ns | R3 sign-off, ba1a0f3 | closed |
 | core clock 87.5 MHz, top (slice by its views) | 0 ns slack | all 39 slack items pass: setup +0.991 ns, hold +0.037 ns | T1 sign-off, 4bacdc1 | closed at the top |
-| flat timing over both levels | 0 ns slack | every group positive in func and shift at slow and fast; worst hold +0.009 ns (fast); 81 drivers only partly annotated | T1, `make flat-timing` | open (annotation) |
-| APB 25 MHz, scan shift 20 MHz | constrained, met | both modes timed at both levels; slack passes | R3, T1 | closed |
-| slice insertion | 2.7 ns | 2.46 to 2.48 ns worst in each instance, flat (slow) | T1, `make clock-report` | closed |
-| slice skew | 0.5 ns | 0.418 ns (slice sign-off), 0.446 ns in each instance flat (slow) | R3, T1 | closed |
-| flat insertion | 5.1 ns | 4.644 ns (slow) | T1, `make clock-report` | closed |
-| flat skew | 0.7 ns | 1.225 ns (slow), 0.433 ns (fast) | T1, `make clock-report` | open |
-| SRAM early clock | about 1.5 ns | covariance SRAMs 1.62 and 1.55 ns, `frame_buf` 1.37 ns ahead of their read registers (flat, slow) | T1, `make clock-report` | closed |
-| clock tree fanout | 8 | no fanout item fails at either level | R3, T1 sign-off (electrical) | closed |
-| hold buffers | under 10% of cell area per level | 2.8% at the top and in each slice instance | T1, `make clock-report` | closed |
-| utilization per slice | 52% | 52.17% | R3 sign-off (placement) | closed |
-| plain channels between slices | at most 40 um | 39.6 um (south row), 39.7 um (rows) | `make check-floorplan`, P5 | closed |
-| static IR drop | 1.5% top, 1.5% slice | slice 0.063%, top 0.067% (fed over its TopMetal2 pins) | R3, T1 sign-off (ir), `make report-figures` | closed |
-| TopMetal2 spacing TM2.bR | no violation | 74 TopMetal2 polygons, none too close | T1, `make tm2-spacing` | closed |
-| scan | 4 chains a slice, 4 clk + 1 pclk at the top, slice chains retimed | 21 chains shifted through on the final netlists, 10,775 checks, 0 failures | T1, `make scan-shift` | closed |
-| reset | no control output unknown after reset | four-state simulation passes on the final netlists of both levels | T1, `make fourstate-netlist` | closed |
-| coverage | 90% lines and branches | 98.0% lines, 97.2% branches (slice); 98.2%, 96.7% (top) | R3, T1 sign-off; in CI | closed |
-| top detailed route and DRC | no violation | 0 router violations; sign-off DRC passes (main and extra rules) | T1 | closed |
-| top LVS, equivalence, IR, power | pass | pass; 103.7 mW on the workload | T1 sign-off | closed |
-| top gate-level simulation | pass | 16 of 16 runs fail on slice assertions before the first reset | T1 sign-off (gatesim) | open |
-| cells | 18,000 a slice, 12,000 top (plan) | slice 46,859 synthesized cells; top 22,599 placed cells | R3, T1 | over the plan, inside the sign-off size bar |
+| flat timing over both levels | 0 ns slack | every group positive in func and shift at slow and fast; worst hold +0.009 ns (fast); 81 drivers only partly annotated | T1, `make flat-timing`, 4bacdc1 | open (annotation) |
+| APB 25 MHz, scan shift 20 MHz | constrained, met | both modes timed at both levels; slack passes | R3, ba1a0f3; T1, 4bacdc1 | closed |
+| slice insertion | 2.7 ns | 2.46 to 2.48 ns worst in each instance, flat (slow) | T1, `make clock-report`, 4bacdc1 | closed |
+| slice skew | 0.5 ns | 0.418 ns (slice sign-off), 0.446 ns in each instance flat (slow) | R3, ba1a0f3; T1, 4bacdc1 | closed |
+| flat insertion | 5.1 ns | 4.644 ns (slow) | T1, `make clock-report`, 4bacdc1 | closed |
+| flat skew | 0.7 ns | 1.225 ns (slow), 0.433 ns (fast) | T1, `make clock-report`, 4bacdc1 | open |
+| SRAM early clock | about 1.5 ns | covariance SRAMs 1.62 and 1.55 ns, `frame_buf` 1.37 ns ahead of their read registers (flat, slow) | T1, `make clock-report`, 4bacdc1 | closed |
+| clock tree fanout | 8 | no fanout item fails at either level | R3 sign-off, ba1a0f3; T1 sign-off (electrical), 4bacdc1 | closed |
+| hold buffers | under 10% of cell area per level | 2.8% at the top and in each slice instance | T1, `make clock-report`, 4bacdc1 | closed |
+| utilization per slice | 52% | 52.17% | R3 sign-off (placement), ba1a0f3 | closed |
+| plain channels between slices | at most 40 um | 39.6 um (south row), 39.7 um (rows) | `make check-floorplan`, P5, 742e495 | closed |
+| static IR drop | 1.5% top, 1.5% slice | slice 0.063%, top 0.067% (fed over its TopMetal2 pins) | R3 sign-off, ba1a0f3; T1 sign-off and `make report-figures`, 4bacdc1 | closed |
+| TopMetal2 spacing TM2.bR | no violation | 74 TopMetal2 polygons, none too close | T1, `make tm2-spacing`, 4bacdc1 | closed |
+| scan | 4 chains a slice, 4 clk + 1 pclk at the top, slice chains retimed | 21 chains shifted through on the final netlists, 10,775 checks, 0 failures | T1, `make scan-shift`, 4bacdc1 | closed |
+| reset | no control output unknown after reset | four-state simulation passes on the final netlists of both levels | T1, `make fourstate-netlist`, 4bacdc1 | closed |
+| coverage | 90% lines and branches | 98.0% lines, 97.2% branches (slice); 98.2%, 96.7% (top) | R3 sign-off, ba1a0f3; T1 sign-off, 4bacdc1; in CI | closed |
+| top detailed route and DRC | no violation | 0 router violations; sign-off DRC passes (main and extra rules) | T1, 4bacdc1 | closed |
+| top LVS, equivalence, IR, power | pass | pass; 103.7 mW on the workload | T1 sign-off, 4bacdc1 | closed |
+| top gate-level simulation | pass | 16 of 16 runs fail on slice assertions before the first reset | T1 sign-off (gatesim), 4bacdc1 | open |
+| cells | 18,000 a slice, 12,000 top (plan) | slice 46,859 synthesized cells; top 22,599 placed cells | R3, ba1a0f3; T1, 4bacdc1 | over the plan, inside the sign-off size bar |
 
 ## Open items
 
