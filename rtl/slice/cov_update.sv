@@ -350,7 +350,18 @@ module cov_update (
   assign upd_noise_write_data = init_active ? 64'd0 : noise_write_data;
   assign upd_speech_write_data = init_active ? 64'd0 : speech_write_data;
 
-  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !(start && (busy || !init_done)));
-  inputs_held: assert property (@(posedge clk) disable iff (!rst_n) busy |-> $stable({bin, mask, speech_shift, noise_shift, vector, power_max}));
+`ifndef SYNTHESIS
+  // Simulation only: the assertions below hold from the first reset on. Before it the
+  // registers start from any value (all ones or random in gate-level runs) and the
+  // reset input may still be high, so the checks wait until rst_n has been low once.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) reset_seen <= 1'b1;
+    else reset_seen <= reset_seen;
 
+  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(start && (busy || !init_done)));
+  inputs_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) busy |-> $stable({bin, mask, speech_shift, noise_shift, vector, power_max}));
+
+`endif
 endmodule

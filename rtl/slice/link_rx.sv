@@ -196,7 +196,18 @@ module link_rx (
     end
   end
 
-  no_beat_while_held: assert property (@(posedge clk) disable iff (!rst_n) !(beat_valid && pkt_valid));
-  no_take_while_empty: assert property (@(posedge clk) disable iff (!rst_n) !(pkt_take && !pkt_valid));
+`ifndef SYNTHESIS
+  // Simulation only: the assertions below hold from the first reset on. Before it the
+  // registers start from any value (all ones or random in gate-level runs) and the
+  // reset input may still be high, so the checks wait until rst_n has been low once.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) reset_seen <= 1'b1;
+    else reset_seen <= reset_seen;
 
+  no_beat_while_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(beat_valid && pkt_valid));
+  no_take_while_empty: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pkt_take && !pkt_valid));
+
+`endif
 endmodule

@@ -97,7 +97,18 @@ module link_tx (
     end
   end
 
-  no_load_while_busy: assert property (@(posedge clk) disable iff (!rst_n) !(load && held));
-  credits_in_range: assert property (@(posedge clk) disable iff (!rst_n) !(credit_in && credits == 2'd3));
+`ifndef SYNTHESIS
+  // Simulation only: the assertions below hold from the first reset on. Before it the
+  // registers start from any value (all ones or random in gate-level runs) and the
+  // reset input may still be high, so the checks wait until rst_n has been low once.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) reset_seen <= 1'b1;
+    else reset_seen <= reset_seen;
 
+  no_load_while_busy: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(load && held));
+  credits_in_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(credit_in && credits == 2'd3));
+
+`endif
 endmodule
