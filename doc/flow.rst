@@ -298,6 +298,18 @@ The tree is designed around three rules of the plan (section "Clocking"), in ``f
   hardly shrinks at the fast corner while the slice chains' does, so the top registers arrived relatively late there
   and slice-to-top links missed hold. Those repeaters are replaced by a chain of ``sg13g2_buf_16`` every 500 um, like
   the slice chains (second trial of run T1).
+* Clock wire estimate (top). The platform estimates clock wires at 2.49 ohm and 0.145 fF an um, about Metal2. The
+  top's long clock wires run on Metal4 and above, and on the final layout of run T1 that estimate made the top's tree
+  0.67 ns slower than sign-off's extraction and the slice chains 0.27 ns slower, so the top's registers, balanced on
+  the estimate, arrived 0.4 ns ahead of the slices' (flat skew 1.225 ns). With 0.65 ohm and 0.14 fF an um
+  (``set_top_clock_wire_rc``) the estimate of the same layout is within 0.021 ns of the extraction on average over
+  the 2,864 top registers (standard deviation 0.035 ns) and within 0.044 ns at the slice pins; the top's balancing
+  steps use it.
+* Gated branches (top). The tree builder hangs each clock gate on the tree as one sink and builds the gate's own
+  subtree apart, so the branches behind the 38 gates of the top ended at different depths: on run T1's extraction
+  their registers' means ran from 3.44 to 3.91 ns against 3.96 ns for the registers without a gate. Each gate whose
+  registers arrive more than 50 ps ahead of those gets delay cells ahead of its clock pin, chosen by the cells'
+  nominal delay (``delay_cell_for``) and measured again after each round (``balance_gated_branches``).
 * Last pass (top). Legalization and the new loads move the arrivals that the earlier steps met, so a last pass adds
   delay only: the slice pins to the latest of them, the root to the slice pins plus the slice insertion, and each
   register group to the top's new mean.
@@ -325,10 +337,10 @@ Timing ECO
 The flow's own extraction and sign-off's differ (R1: 0.68 ns on the worst setup path), so each level ends with an ECO
 on sign-off's extraction (``flow/common/eco.tcl``). It reads the routed base variant and sign-off's SPEF of each corner,
 removes the fillers, opens an incremental global route, repairs design rules, setup and hold with 30 ps of margin,
-gives a buffer to every input port whose net meets a cell other than a buffer, and to every output port that is the
-only load of a net driven by another cell (setup repair removes port buffers where it gains by it; an output net with
-inside loads is left, since a buffer at the pin would take those loads along, which left two antenna faults in the
-first ECO of run R3), legalizes, destroys the wires of every net whose cells were added, resized or moved, closes the
+gives a buffer to every input port whose net meets a cell other than a buffer, and to every output port driven by
+another cell (setup repair removes port buffers where it gains by it; where the output's net has loads inside the
+level as well, the new buffer drives the port alone and those loads stay on the driver's net, since a buffer inserted
+on the whole net took them along and left two antenna faults in the first ECO of run R3), legalizes, destroys the wires of every net whose cells were added, resized or moved, closes the
 incremental route, routes those nets in detail, repairs antennas with diodes and routes again (up to three rounds,
 and leaves what remains to sign-off's antenna check), fills and writes ``6_1_fill.odb`` of the variant ``eco``, whose
 final report and GDS follow as usual. In the slice, before the skew and timing repair, every register whose clock
@@ -336,6 +348,16 @@ arrives more than ``ECO_SKEW_TARGET`` (0.44 ns) ahead of the latest gets a buffe
 target beyond any arrival, so that nothing is trimmed there: its registers are balanced against the slices, and a
 trim towards the latest top register broke that balance in the first ECO of run T1 (2,088 buffers, hold -0.33 ns on
 slice-to-beam paths, 346 clock pins over the slew limit).
+
+Instead the top's configuration names ``flow/figeac_bf/clock_eco.tcl`` (``ECO_CLOCK_TCL``), which ``eco.tcl`` sources
+after its design repair. It measures the tree's balancing steps again on sign-off's extraction and mends them with
+delay cells at the heads of whole branches, never at single registers: the gated branches to the registers without a
+gate, the four slice pins to the latest of them and the top's registers against the slice pins plus the slice's mean
+insertion (a delay cell at the head of the tree's trunk, or at the slice chains' heads), and each group of retiming
+registers to the top's mean, where a late group loses the delay cell of its chain nearest its excess. New nets take the
+top's clock wire estimate, every other net keeps the extraction, and each round is measured before the next. Last, a
+clock net with a register, gate or macro clock pin over 170 ps at the slow corner (about 150 ps at the typical corner,
+sign-off's limit) gets a copy of its driver beside the half of its loads furthest from the driver.
 
 Checks
 ------

@@ -67,10 +67,11 @@ $(FLOW_STAMPS)/bf_slice-route: $(FLOW_STAMPS)/bf_slice-route.hash $(FLOW_STAMPS)
 	touch $@
 
 # timing ECO of a routed level (eco.tcl) on sign-off's own extraction of it, as the flow variant eco,
-# whose final report and GDS are the level's results; $(1) level, $(2) its ORFS call
+# whose final report and GDS are the level's results; $(1) level, $(2) its ORFS call, $(3) the files
+# of the level's own ECO work that eco.tcl sources (ECO_CLOCK_TCL in its configuration)
 define eco_stage
 $$(FLOW_STAMPS)/$(1)-eco.hash: $$(FLOW_STAMPS)/$(1)-route.hash flow-force
-	$$(call hash_inputs,$$< $$(FLOW_ROOT)/flow/common/eco.tcl)
+	$$(call hash_inputs,$$< $$(FLOW_ROOT)/flow/common/eco.tcl $(3))
 
 $$(FLOW_STAMPS)/$(1)-eco: $$(FLOW_STAMPS)/$(1)-eco.hash $$(FLOW_STAMPS)/$(1)-route
 	signoff run signoff/$(1).toml --only parasitics -D routed=base --out $$(FLOW_BUILD)/eco_extraction/$(1)
@@ -160,7 +161,7 @@ $(FLOW_STAMPS)/figeac_bf-route: $(FLOW_STAMPS)/figeac_bf-route.hash $(FLOW_STAMP
 	touch $@
 
 figeac_bf-route: $(FLOW_STAMPS)/figeac_bf-route
-$(eval $(call eco_stage,figeac_bf,$(TOP_ORFS)))
+$(eval $(call eco_stage,figeac_bf,$(TOP_ORFS),$(FLOW_ROOT)/flow/figeac_bf/clock_eco.tcl $(FLOW_ROOT)/flow/common/clock_balance.tcl))
 figeac_bf-synth: $(FLOW_STAMPS)/figeac_bf-synth
 figeac_bf-floorplan: $(FLOW_STAMPS)/figeac_bf-floorplan
 figeac_bf-place: $(FLOW_STAMPS)/figeac_bf-place

@@ -61,9 +61,12 @@ proc refresh_timing {} {
   estimate_parasitics -placement
 }
 
-# puts a delay cell between the net driving the head's input and the head: returns the new cell
-proc insert_delay_before {head_inst master_name tag} {
-  set iterm [$head_inst findITerm A]
+# puts a delay cell between the net driving the head's input pin and the head: returns the new cell
+proc insert_delay_before {head_inst master_name tag {pin_name A}} {
+  set iterm [$head_inst findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "clock_balance: no pin $pin_name on [$head_inst getName]"
+  }
   set upstream [$iterm getNet]
   lassign [$iterm getAvgXY] ok x y
   set delay [new_cell $master_name "${tag}_dly[incr ::clock_balance_count]" $x $y]
@@ -75,8 +78,197 @@ proc insert_delay_before {head_inst master_name tag} {
   return $delay
 }
 
-# the delay cells, largest first, with the slow corner's delay that each adds, measured once
+# takes a delay cell out of a clock chain: the loads of its output net move to its input net, which
+# loses its wire so that the ECO routes it again; returns that net
+proc remove_delay_cell {inst} {
+  set upstream [[$inst findITerm A] getNet]
+  set downstream [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$downstream getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm X] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $downstream
+  if {[$upstream getWire] ne "NULL"} {
+    odb::dbWire_destroy [$upstream getWire]
+  }
+  return $upstream
+}
+
+# the delay cells between a clock pin and the head of its chain (clock_eco.tcl, clock_head_of)
+proc chain_delay_cells {iterm head} {
+  set cells {}
+  for {set depth 0} {$depth < 200} {incr depth} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[dict exists $::clock_delay_nominal [[$inst getMaster] getName]] && [string match *_dly* [$inst getName]]} {
+      lappend cells $inst
+    }
+    if {$inst eq $head} {
+      return $cells
+    }
+    set iterm [$inst findITerm A]
+  }
+  error "clock_balance: [[$iterm getInst] getName] is not behind [$head getName]"
+}
+
+# the delay cells, largest first
 set ::clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+# their delay at the slow corner with 0.1 ns at the input and a light load (Liberty's cell_rise
+# tables), rounded up a little: the steps below choose by it and then measure what they got
+set ::clock_delay_nominal {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd2_1 0.38 sg13g2_dlygate4sd1_1 0.28
+  sg13g2_buf_2 0.14}
+
+# the delay cell whose nominal delay is nearest need, or "" where none brings the arrival nearer
+# (need below half the smallest cell's delay)
+proc delay_cell_for {need} {
+  set best ""
+  set best_error $need
+  foreach master $::clock_delay_cells {
+    set error [expr {abs($need - [dict get $::clock_delay_nominal $master])}]
+    if {$error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+# the clock wire estimate at the top: the platform's set_wire_rc -clock (2.49 ohm and 0.145 fF an um,
+# about Metal2) made the top's tree 0.67 ns slower in the estimate than in sign-off's extraction of
+# run T1, where long clock wires run on Metal4 and above, and the slice chains 0.27 ns slower; with
+# 0.65 ohm and 0.14 fF an um, the estimate of T1's final layout is within 0.021 ns of that extraction
+# on average over the 2,864 top registers (standard deviation 0.035 ns) and within 0.044 ns at the
+# slice pins
+proc set_top_clock_wire_rc {} {
+  set_wire_rc -clock -resistance 0.65e-3 -capacitance 0.14e-3
+}
+
+# the clock gate (a cell whose master matches *lgcp*) nearest upstream of an instance pin on the
+# clock, or "" where the pin hangs on the tree without a gate
+proc clock_gate_of {iterm} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  error "clock_balance: no end upstream of [[$iterm getInst] getName]"
+}
+
+# the top registers of a clock by gate: a dict from the gate's name ("" for the registers without
+# one) to the list of {arrival instance pin}; SRAMs, blocks and the register groups are left out
+proc gated_register_arrivals {clock} {
+  set block [ord::get_db_block]
+  set branches {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match RM_IHPSG13_* $ref] || $ref eq "bf_slice" || [is_group_register $pin]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set pin_name [get_property $pin lib_pin_name]
+    set gate [clock_gate_of [$inst findITerm $pin_name]]
+    dict lappend branches [expr {$gate eq "" ? "" : [$gate getName]}] [list $arrival [$inst getName] $pin_name]
+  }
+  return $branches
+}
+
+proc mean_of {entries} {
+  set sum 0.0
+  foreach entry $entries {
+    set sum [expr {$sum + [lindex $entry 0]}]
+  }
+  return [expr {$sum / [llength $entries]}]
+}
+
+# the branches behind the clock gates: the tree builder hangs each gate on its tree as a sink and
+# builds the gate's own subtree without balancing it against the rest (run T1, sign-off's
+# extraction: branch means from 3.44 to 3.91 ns, the registers without a gate at 3.96 ns). Each
+# gate whose registers arrive more than tolerance ahead of the registers without a gate gets delay
+# cells ahead of its clock pin, chosen by their nominal delay and measured after each round (refresh
+# names the command that updates the timing after an edit)
+proc balance_gated_branches {clock tolerance refresh} {
+  set added 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set branches [gated_register_arrivals $clock]
+    if {![dict exists $branches ""]} {
+      error "clock_balance: no register of $clock without a clock gate"
+    }
+    set target [mean_of [dict get $branches ""]]
+    set inserted 0
+    set late 0
+    dict for {gate entries} $branches {
+      if {$gate eq ""} {
+        continue
+      }
+      set need [expr {$target - [mean_of $entries]}]
+      if {$need < -$tolerance} {
+        incr late
+      }
+      if {$need <= $tolerance} {
+        continue
+      }
+      set master [delay_cell_for $need]
+      if {$master eq ""} {
+        continue
+      }
+      insert_delay_before [[ord::get_db_block] findInst $gate] $master \
+        "gate_[regsub -all {[^A-Za-z0-9]} $gate _]" CLK
+      incr inserted
+    }
+    puts [format "clock_balance: gated branches, round %d: %d gates, target %.3f ns, %d delay cells, %d gates late" \
+      $round [expr {[dict size $branches] - 1}] $target $inserted $late]
+    if {$inserted == 0} {
+      break
+    }
+    incr added $inserted
+    $refresh
+  }
+  set spread {}
+  dict for {gate entries} [gated_register_arrivals $clock] {
+    lappend spread [mean_of $entries]
+  }
+  puts [format "clock_balance: gated branches after %d delay cells: means from %.3f to %.3f ns" $added \
+    [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+}
 
 # adds delay cells ahead of head until the arrival at probe (inst pin) reaches target, within
 # tolerance; a cell that overshoots is replaced by the next smaller one
@@ -390,7 +582,10 @@ proc balance_top_clocks {} {
   set ::block_insertion $insertion
   set port $::env(BLOCK_CLOCK_PORT)
   set ::group_chain_heads {}
+  set_top_clock_wire_rc
+  estimate_parasitics -placement
   rebuild_root_trunk $port $::env(BLOCK_CLOCK_STEP) $::env(BLOCK_CLOCK_BUFFER)
+  balance_gated_branches $port 0.05 refresh_timing
   balance_block_clocks $port $::env(BLOCK_CLOCK_STEP) $::env(BLOCK_CLOCK_BUFFER) $insertion
   if {[info exists ::group_clock_pins] && [llength $::group_clock_pins] > 0} {
     balance_register_groups $port $::env(BLOCK_CLOCK_STEP) $::env(BLOCK_CLOCK_BUFFER) [mean_register_arrival $port]

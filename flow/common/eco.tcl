@@ -50,13 +50,19 @@ set margin_hold [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 repair_design -slew_margin 10 -cap_margin 10
 # skew: the earliest registers get a buffer ahead of their clock pin (clock_taps.tcl)
 trim_clock_skew $::env(ECO_SKEW_TARGET)
+# a level's own clock work on sign-off's extraction, where its configuration names a script
+if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+  source $::env(ECO_CLOCK_TCL)
+}
 repair_timing -setup -setup_margin $margin_setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $margin_hold -skip_buffer_removal
 
 # a buffer at each port that switches: an input whose net meets a cell other than a buffer or delay
 # cell gets one (setup repair removes port buffers where it gains by it), and so does an output
-# driven by another cell if the port is its net's only load; an output net with inside loads is
-# left, as the buffer would take those loads along (run R3 before this rule: two antenna faults)
+# driven by another cell. Where the output's net has loads inside the level as well, the new buffer
+# drives the port alone and the inside loads stay on the driver's net (insert_buffer on the net would
+# take them along: run R3 with that rule had two antenna faults; run T1 without it left scan_out[0]
+# and scan_out[1] bare)
 proc is_buffer_cell {inst} {
   return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
 }
@@ -83,9 +89,8 @@ foreach bterm [$block getBTerms] {
         incr inside_loads
       }
     }
-    if {$inside_loads == 0 && [llength $drivers] == 1 &&
-        ![is_buffer_cell [[lindex $drivers 0] getInst]]} {
-      set bare 1
+    if {[llength $drivers] == 1 && ![is_buffer_cell [[lindex $drivers 0] getInst]]} {
+      set bare [expr {$inside_loads == 0 ? 1 : 2}]
     }
   }
   if {!$bare} {
@@ -93,6 +98,19 @@ foreach bterm [$block getBTerms] {
   }
   lassign [$bterm getFirstPinLocation] ok x y
   incr port_count
+  if {$bare == 2} {
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set buffer [odb::dbInst_create $block $master eco_port_buf$port_count]
+    set port_net [odb::dbNet_create $block eco_port_net$port_count]
+    [$buffer findITerm A] connect $net
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm X] connect $port_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: [$buffer getName] at port [$bterm getName], its net's inside loads left on [$net getName]"
+    continue
+  }
   set created [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name eco_port_buf$port_count -net_name eco_port_net$port_count]

@@ -111,3 +111,6 @@ export SKIP_REPORT_METRICS = 1
 # balance (first ECO of run T1: 2,088 trim buffers, hold -0.33 ns on slice-to-beam paths and 346
 # clock pins over the slew limit); a target beyond any arrival trims nothing
 export ECO_SKEW_TARGET = 100
+# instead, the top's own balance of gated branches, slice pins and register groups on sign-off's
+# extraction, by delay cells at the heads of those branches (clock_eco.tcl)
+export ECO_CLOCK_TCL = $(FIGEAC_ROOT)/flow/figeac_bf/clock_eco.tcl

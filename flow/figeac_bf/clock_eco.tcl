@@ -1,0 +1,275 @@
+# the top's clock balance on sign-off's extraction, sourced by eco.tcl (ECO_CLOCK_TCL) after its
+# design repair and before its timing repair. The tree step balanced on placement estimates; here
+# the same three steps are measured again on sign-off's own extraction of the routed top and
+# mended by delay cells only, which the ECO then places and routes with its other edits:
+# 1. the branches behind the clock gates to the registers without a gate (clock_balance.tcl);
+# 2. the four slice clock pins to the latest of them, and the top's registers (by a delay cell at
+#    the head of the tree's trunk) or the slice pins to each other through the slices' insertion;
+# 3. each group of retiming registers to the mean of the top's registers.
+# New nets are estimated from placement with the top's clock wire estimate (set_top_clock_wire_rc),
+# every other net keeps sign-off's extraction.
+source [file join $::env(FIGEAC_ROOT) flow common clock_balance.tcl]
+set_top_clock_wire_rc
+
+set ::eco_clock_tolerance 0.05
+set ::eco_clock_port $::env(BLOCK_CLOCK_PORT)
+
+proc eco_clock_refresh {} {
+  detailed_placement
+  estimate_parasitics -placement
+  read_signoff_spef
+}
+
+# the cell at the head of the chain that feeds iterm: the first cell upstream whose input pin A is
+# on stop_net
+proc clock_head_of {iterm stop_net} {
+  for {set depth 0} {$depth < 200} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    if {[$input getNet] eq $stop_net} {
+      return $inst
+    }
+    set iterm $input
+  }
+  error "clock_eco: no cell on [$stop_net getName] upstream of [[$iterm getInst] getName]"
+}
+
+# the retiming registers that pre_cts.tcl took off the tree builder, found again by their names
+set ::group_clock_pins {}
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  # registers only, as in pre_cts.tcl: repair gives other cells names that match
+  if {[$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  foreach pattern $::env(GROUP_CLOCK_REGISTERS) {
+    if {[string match $pattern [$inst getName]]} {
+      lappend ::group_clock_pins [$inst getName]
+      break
+    }
+  }
+}
+puts "clock_eco: [llength $::group_clock_pins] retiming registers"
+
+# 1. gated branches
+balance_gated_branches $::eco_clock_port $::eco_clock_tolerance eco_clock_refresh
+
+# 2. slice pins and the top's registers
+set handle [open $::env(BLOCK_INSERTION_FILE)]
+set line [gets $handle]
+close $handle
+if {![regexp {^mean_register_arrival ([0-9.]+) } $line -> insertion] || $insertion <= 0} {
+  error "clock_eco: no block insertion in $::env(BLOCK_INSERTION_FILE): $line"
+}
+set port_net [clock_port_net $::eco_clock_port]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::env(BLOCK_CLOCK_MASTERS) [[$inst getMaster] getName]] >= 0} {
+    lappend slices [$inst getName]
+  }
+}
+if {[llength $slices] == 0} {
+  error "clock_eco: no instance of $::env(BLOCK_CLOCK_MASTERS)"
+}
+# the trunk of the tree: the head of the chain that feeds the registers without a clock gate
+set free [dict get [gated_register_arrivals $::eco_clock_port] ""]
+lassign [lindex $free 0] arrival free_inst free_pin
+set trunk_head [clock_head_of [[$block findInst $free_inst] findITerm $free_pin] $port_net]
+puts "clock_eco: trunk head [$trunk_head getName], slices [join $slices {, }], insertion $insertion ns"
+for {set round 1} {$round <= 6} {incr round} {
+  set pins {}
+  foreach name $slices {
+    dict set pins $name [pin_arrival $name clk]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $pins]]
+  set top_mean [mean_register_arrival $::eco_clock_port]
+  set inserted 0
+  # the top's registers ahead of the slices' registers: delay at the trunk's head
+  set need [expr {$latest + $insertion - $top_mean}]
+  set master [delay_cell_for $need]
+  if {$need > $::eco_clock_tolerance && $master ne ""} {
+    set trunk_head [insert_delay_before $trunk_head $master clk_eco_trunk]
+    incr inserted
+  }
+  # each slice pin to the latest pin, or to the top's registers less the insertion if those are later
+  set target [expr {max($latest, $top_mean - $insertion)}]
+  dict for {name arrival} $pins {
+    set need [expr {$target - $arrival}]
+    set master [delay_cell_for $need]
+    if {$need > $::eco_clock_tolerance && $master ne ""} {
+      set head [clock_head_of [[$block findInst $name] findITerm clk] $port_net]
+      insert_delay_before $head $master "[chain_tag $name]_eco"
+      incr inserted
+    }
+  }
+  puts [format "clock_eco: slices, round %d: pins %.3f to %.3f ns, top registers' mean %.3f ns, %d delay cells" \
+    $round [tcl::mathfunc::min {*}[dict values $pins]] $latest $top_mean $inserted]
+  if {$inserted == 0} {
+    break
+  }
+  eco_clock_refresh
+}
+set top_mean [mean_register_arrival $::eco_clock_port]
+foreach name $slices {
+  set arrival [pin_arrival $name clk]
+  puts [format "clock_eco: %s/clk at %.3f ns, its registers at about %.3f ns, top registers' mean %.3f ns" \
+    $name $arrival [expr {$arrival + $insertion}] $top_mean]
+}
+
+# 3. retiming register groups: each chain hangs on the net of the buffer gclk_root
+set group_net [[[$block findInst gclk_root] findITerm X] getNet]
+for {set round 1} {$round <= 6} {incr round} {
+  set top_mean [mean_register_arrival $::eco_clock_port]
+  set groups {}
+  set first {}
+  foreach name $::group_clock_pins {
+    set head [clock_head_of [[$block findInst $name] findITerm CLK] $group_net]
+    dict lappend groups [$head getName] [pin_arrival $name CLK]
+    if {![dict exists $first [$head getName]]} {
+      dict set first [$head getName] $name
+    }
+  }
+  set inserted 0
+  set removed 0
+  set late 0
+  dict for {head arrivals} $groups {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set need [expr {$top_mean - $mean}]
+    set master [delay_cell_for $need]
+    if {$need > $::eco_clock_tolerance && $master ne ""} {
+      insert_delay_before [$block findInst $head] $master "[regsub -all {[^A-Za-z0-9]} $head _]_eco"
+      incr inserted
+    } elseif {$need < -$::eco_clock_tolerance} {
+      # a late group loses the delay cell of its chain whose delay is nearest the excess, if any
+      # brings it nearer
+      set best ""
+      set best_error [expr {-$need}]
+      foreach cell [chain_delay_cells [[$block findInst [dict get $first $head]] findITerm CLK] [$block findInst $head]] {
+        set error [expr {abs(-$need - [dict get $::clock_delay_nominal [[$cell getMaster] getName]])}]
+        if {$error < $best_error} {
+          set best $cell
+          set best_error $error
+        }
+      }
+      if {$best ne ""} {
+        puts "clock_eco: [$best getName] taken out of the chain [dict get $first $head] hangs on"
+        remove_delay_cell $best
+        incr removed
+      } else {
+        incr late
+      }
+    }
+  }
+  puts [format "clock_eco: register groups, round %d: %d groups, top registers' mean %.3f ns, %d delay cells in, %d out, %d late" \
+    $round [dict size $groups] $top_mean $inserted $removed $late]
+  if {$inserted == 0 && $removed == 0} {
+    break
+  }
+  eco_clock_refresh
+}
+
+# the spread that is left, by kind
+set branches [gated_register_arrivals $::eco_clock_port]
+set all {}
+dict for {gate entries} $branches {
+  foreach entry $entries {
+    lappend all [lindex $entry 0]
+  }
+}
+puts [format "clock_eco: top registers from %.3f to %.3f ns, mean %.3f ns" [tcl::mathfunc::min {*}$all] \
+  [tcl::mathfunc::max {*}$all] [mean_register_arrival $::eco_clock_port]]
+set group_arrivals [lmap name $::group_clock_pins {pin_arrival $name CLK}]
+puts [format "clock_eco: retiming registers from %.3f to %.3f ns" [tcl::mathfunc::min {*}$group_arrivals] \
+  [tcl::mathfunc::max {*}$group_arrivals]]
+
+# clock-pin slew: sign-off allows 150 ps at the typical corner at the clock pins of registers, gates
+# and macros, about 186 ps at the slow one (run T1: 163.7 ps typical and 202 ps slow at the same
+# pin). A clock net with such a pin over 170 ps at the slow corner gets a copy of its driver beside
+# the half of its loads furthest from the driver, which then drives those loads alone (the tree's
+# drivers are sg13g2_buf_16 already, and the copy leaves the arrival about as it was)
+set slow_limit 0.170
+set copies 0
+set left {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set worst 0.0
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    lappend loads $iterm
+    if {[[$iterm getMTerm] getName] ni {CLK A_CLK clk}} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max_rise]
+    if {$slew ne "" && $slew ne "INF" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst <= $slow_limit || $driver eq ""} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {![string match sg13g2_buf_* [$master getName]] || [llength $loads] < 2 || [$net getBTerms] ne ""} {
+    lappend left [format "%s (%s, %.0f ps)" [$net getName] [$master getName] [expr {$worst * 1000}]]
+    continue
+  }
+  lassign [$driver getAvgXY] ok dx dy
+  set by_distance {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    lappend by_distance [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+  }
+  set far [lrange [lsort -integer -index 0 $by_distance] [expr {[llength $loads] / 2}] end]
+  set sx 0
+  set sy 0
+  foreach entry $far {
+    incr sx [lindex $entry 2]
+    incr sy [lindex $entry 3]
+  }
+  incr copies
+  set copy [odb::dbInst_create $block $master "clk_eco_copy$copies"]
+  set copy_net [odb::dbNet_create $block "clk_eco_copy_net$copies"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm X] connect $copy_net
+  foreach entry $far {
+    [lindex $entry 1] disconnect
+    [lindex $entry 1] connect $copy_net
+  }
+  # the net keeps only its near loads: its wire goes, and the ECO routes it again
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  puts [format "clock_eco: %s (%.0f ps at the slow corner): %d of %d loads behind %s" [$net getName] \
+    [expr {$worst * 1000}] [llength $far] [llength $loads] [$copy getName]]
+}
+if {$copies > 0} {
+  eco_clock_refresh
+}
+puts "clock_eco: $copies clock drivers copied for slew; over 170 ps at the slow corner and left: [llength $left] [join $left {, }]"
