@@ -356,8 +356,10 @@ gate, the four slice pins to the latest of them and the top's registers against 
 insertion (a delay cell at the head of the tree's trunk, or at the slice chains' heads), and each group of retiming
 registers to the top's mean, where a late group loses the delay cell of its chain nearest its excess. New nets take the
 top's clock wire estimate, every other net keeps the extraction, and each round is measured before the next. Last, a
-clock net with a register, gate or macro clock pin over 170 ps at the slow corner (about 150 ps at the typical corner,
-sign-off's limit) gets a copy of its driver beside the half of its loads furthest from the driver.
+clock net with a register, gate or macro clock pin over 160 ps at the slow corner (sign-off allows 150 ps at the
+typical corner, about 186 ps at the slow one) has its loads grouped by place, each group within 150 um of its first
+load: the group nearest the driver stays, and each other group gets a copy of the driver at its centre. Halving such
+a net instead left 213 ps at one pin on the trial ECO of T1's database, whose loads lay 1.2 mm apart.
 
 Checks
 ------

@@ -200,10 +200,14 @@ puts [format "clock_eco: retiming registers from %.3f to %.3f ns" [tcl::mathfunc
 
 # clock-pin slew: sign-off allows 150 ps at the typical corner at the clock pins of registers, gates
 # and macros, about 186 ps at the slow one (run T1: 163.7 ps typical and 202 ps slow at the same
-# pin). A clock net with such a pin over 170 ps at the slow corner gets a copy of its driver beside
-# the half of its loads furthest from the driver, which then drives those loads alone (the tree's
-# drivers are sg13g2_buf_16 already, and the copy leaves the arrival about as it was)
-set slow_limit 0.170
+# pin). A clock net with such a pin over 160 ps at the slow corner has its loads grouped by place
+# (each group within 150 um of its first load, the loads taken from the driver outwards): the group
+# nearest the driver stays, and every other group gets a copy of the driver at its centre, fed
+# from the driver's input net. The tree's drivers are sg13g2_buf_16 already, and on T1 the loads of
+# one such net lay 1.2 mm apart, so that halving the net left a long wire (trial 2 on T1's
+# database: 213 ps at the slow corner after halving)
+set slow_limit 0.160
+set group_reach [expr {150 * [$block getDbUnitsPerMicron]}]
 set copies 0
 set left {}
 foreach net [$block getNets] {
@@ -243,33 +247,54 @@ foreach net [$block getNets] {
     lassign [$iterm getAvgXY] ok x y
     lappend by_distance [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
   }
-  set far [lrange [lsort -integer -index 0 $by_distance] [expr {[llength $loads] / 2}] end]
-  set sx 0
-  set sy 0
-  foreach entry $far {
-    incr sx [lindex $entry 2]
-    incr sy [lindex $entry 3]
+  set by_distance [lsort -integer -index 0 $by_distance]
+  set groups {}
+  while {[llength $by_distance] > 0} {
+    lassign [lindex $by_distance 0] distance first fx fy
+    set group {}
+    set rest {}
+    foreach entry $by_distance {
+      if {abs([lindex $entry 2] - $fx) + abs([lindex $entry 3] - $fy) <= $group_reach} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    lappend groups $group
+    set by_distance $rest
   }
-  incr copies
-  set copy [odb::dbInst_create $block $master "clk_eco_copy$copies"]
-  set copy_net [odb::dbNet_create $block "clk_eco_copy_net$copies"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  [$copy findITerm X] connect $copy_net
-  foreach entry $far {
-    [lindex $entry 1] disconnect
-    [lindex $entry 1] connect $copy_net
+  if {[llength $groups] < 2} {
+    lappend left [format "%s (%s, %.0f ps, loads within 150 um)" [$net getName] [$master getName] [expr {$worst * 1000}]]
+    continue
   }
-  # the net keeps only its near loads: its wire goes, and the ECO routes it again
+  foreach group [lrange $groups 1 end] {
+    set sx 0
+    set sy 0
+    foreach entry $group {
+      incr sx [lindex $entry 2]
+      incr sy [lindex $entry 3]
+    }
+    incr copies
+    set copy [odb::dbInst_create $block $master "clk_eco_copy$copies"]
+    set copy_net [odb::dbNet_create $block "clk_eco_copy_net$copies"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    foreach entry $group {
+      [lindex $entry 1] disconnect
+      [lindex $entry 1] connect $copy_net
+    }
+    $copy setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $copy setPlacementStatus PLACED
+  }
+  # the net keeps only its nearest group: its wire goes, and the ECO routes it again
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
-  $copy setPlacementStatus PLACED
-  puts [format "clock_eco: %s (%.0f ps at the slow corner): %d of %d loads behind %s" [$net getName] \
-    [expr {$worst * 1000}] [llength $far] [llength $loads] [$copy getName]]
+  puts [format "clock_eco: %s (%.0f ps at the slow corner): %d loads in %d groups, %d copies of %s" [$net getName] \
+    [expr {$worst * 1000}] [llength $loads] [llength $groups] [expr {[llength $groups] - 1}] [$inst getName]]
 }
 if {$copies > 0} {
   eco_clock_refresh
 }
-puts "clock_eco: $copies clock drivers copied for slew; over 170 ps at the slow corner and left: [llength $left] [join $left {, }]"
+puts "clock_eco: $copies copies of clock drivers for slew; over 160 ps at the slow corner and left: [llength $left] [join $left {, }]"
