@@ -63,7 +63,7 @@ $(FLOW_STAMPS)/bf_slice-route.hash: $(FLOW_STAMPS)/bf_slice-place.hash flow-forc
 	  via_rc.tcl))
 
 $(FLOW_STAMPS)/bf_slice-route: $(FLOW_STAMPS)/bf_slice-route.hash $(FLOW_STAMPS)/bf_slice-place
-	$(SLICE_ORFS) do-cts do-grt do-route do-finish do-gds
+	$(SLICE_ORFS) do-cts do-route do-finish do-gds
 	touch $@
 
 # timing ECO of a routed level (eco.tcl) on sign-off's own extraction of it, as the flow variant eco,
@@ -157,7 +157,7 @@ $(FLOW_STAMPS)/figeac_bf-route.hash: $(FLOW_STAMPS)/figeac_bf-place.hash flow-fo
 	  post_cts.tcl pre_grt.tcl via_rc.tcl block_antennas.tcl))
 
 $(FLOW_STAMPS)/figeac_bf-route: $(FLOW_STAMPS)/figeac_bf-route.hash $(FLOW_STAMPS)/figeac_bf-place
-	$(TOP_ORFS) do-cts do-grt do-route do-finish do-gds
+	$(TOP_ORFS) do-cts do-route do-finish do-gds
 	touch $@
 
 figeac_bf-route: $(FLOW_STAMPS)/figeac_bf-route
