@@ -60,7 +60,7 @@ plan, rows C1 to C6 from a second one. Bench runs are named as ``bench:run`` (``
      - The row channel had to carry 16-bit links, reset and scan of three slices in 40 um.
      - high
      - 8-bit links, slice scan brought up the channels between the south-row slices.
-     - top global and detailed route of run T1 (``runs/t1_top_routed.rst``)
+     - top global and detailed route of runs T1 and T2 (``runs/t1_top_routed.rst``, ``runs/r4_t2_second_pass.rst``)
    * - R8
      - 146 pins on 62 um of the south edge.
      - medium
@@ -71,17 +71,17 @@ plan, rows C1 to C6 from a second one. Bench runs are named as ``bench:run`` (``
      - The slice was sized without scan, tree and repair growth.
      - medium
      - Slice outline derived from the measured placed area with growth for the tree and repair (now 2,150 x 1,820 um), fixed at RTL freeze.
-     - slice utilization after routing and ECO, 52.2% (run R3, ``runs/r3_slice_routed.rst``; plan, "RTL freeze")
+     - slice utilization after routing and ECO, 52.2% (runs R3 and R4, ``runs/r3_slice_routed.rst``; plan, "RTL freeze")
    * - R10
      - Slice scan pins wired straight to top ports put a slice clock pin on a top port path.
      - high
      - One top retiming flop at each end of every slice chain.
-     - ``signoff run`` of ``figeac_bf``, mode ``shift``, and the scan shift simulation on the final netlists (run T1)
+     - ``signoff run`` of ``figeac_bf``, mode ``shift``, and the scan shift simulation on the final netlists (runs T1 and T2)
    * - R11
      - Channel, corridor and strip rows had no path to the TopMetal2 straps.
      - medium
      - The top's standard-cell grid reaches into every channel, the corridor and the strip.
-     - top flow through placement, ``check_power_grid``; sign-off's grid and IR checks of ``figeac_bf`` (run T1)
+     - top flow through placement, ``check_power_grid``; sign-off's grid and IR checks of ``figeac_bf`` (runs T1 and T2)
    * - C1
      - Both buffers full under beam back-pressure, frame 2's masks arrive before its STFT frame. Dropping them as
        unmatched leaves frame 2 without masks and the block hangs.

@@ -344,16 +344,18 @@ which gives a die of 2,150 x 1,820 um with the SRAM pair along the south edge. T
 RTL freeze
 ----------
 
-The RTL is frozen at commit 37b347b, the last commit that changed ``rtl/``. The first full pass to GDS at both levels
-(runs R3 and T1 in ``runs/``) called for one RTL change, which is not made yet: the top's gate-level simulation fails
-on assertions of ``link_tx``, ``link_rx`` and ``cov_update`` that fire from the ones and random initial states before
-the first reset reaches the slices (T1, sign-off gatesim: "link_tx.sv:100: Assertion failed" and "cov_update.sv:353:
-Assertion failed"). The fix guards those assertions with a flag set by the first reset and adds no logic, but it
-changes ``rtl/slice`` and so rebuilds the slice and needs its sign-off again. Every other miss of the pass lay in the
-clock tree, the repair or the constraints. A later change to ``rtl/`` needs the report line that calls for it.
+The RTL is frozen at commit 0216df7, the last commit that changed ``rtl/``. The first full pass to GDS at both levels
+(runs R3 and T1 in ``runs/``) called for one RTL change, made in that commit: the top's gate-level simulation failed on
+assertions of ``link_tx``, ``link_rx`` and ``cov_update`` that fired from the ones and random initial states before
+the first reset reached the slices (T1, sign-off gatesim: "link_tx.sv:100: Assertion failed" and "cov_update.sv:353:
+Assertion failed"). Those assertions now hold from the first assertion of ``rst_n`` on, by a flag that exists in
+simulation only, so the change adds no logic: the slice rebuilt on it (run R4) has the same synthesized netlist, routed
+database and final netlist as R3, byte for byte. The same runs called for one bench change (the top bench judged the
+outputs before its first reset) and none other in ``rtl/``; every other miss lay in the clock tree, the repair or the
+constraints. A later change to ``rtl/`` needs the report line that calls for it.
 
-The outlines stand as follows, from the areas measured on the routed slice (run R3, after tree, repair, routing and
-the timing ECO) and on the routed top (run T1):
+The outlines stand as follows, from the areas measured on the routed slice (runs R3 and R4, after tree, repair,
+routing and the timing ECO) and on the routed top (run T2), as sign-off counts them:
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +370,7 @@ the timing ECO) and on the routed top (run T1):
    * - ``figeac_bf``
      - bounding box 6,650 x 3,720 um; notch x > 3,990 um and y > 2,046 um (2,660 x 1,674 um), leaving an L of
        20,285,160 um2
-     - 431,686 um2 of standard cells (22,599 cells, taps and antenna diodes included, fill left out) and
+     - 434,558 um2 of standard cells (22,776 cells, taps and antenna diodes included, fill left out) and
        16,171,761 um2 of macros (the four slices and the two top SRAMs): 81.9% of the L's die area
 
 The slice is sized for 52% utilization and lands at 52.17%, so its outline stays 2,150 x 1,820 um, and the top's

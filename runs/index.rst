@@ -1,8 +1,9 @@
 Runs
 ====
 
-Every run below was made with ``make`` from the commit named, on 4 to 8 threads (R3 and T1: see their records for
-the stage stamps that were written again without rerunning a stage). Slack at placement is from
+Every run below was made with ``make`` from the commit named, on 4 to 8 threads (R3, T1, R4 and T2: see their records
+for the stage stamps that were written again, and for T2's route stage, resumed by hand after a repeated global
+route). Slack at placement is from
 ``scripts/placed_slack.tcl`` on the placed database: wires estimated from placement, ideal clocks, both corners, 5%
 derates and the specification's uncertainties. Hold at placement is before any hold repair. Area is the placement
 report's design area (cells and SRAMs) and its utilization of the core. Top figures rest on the abstract and timing
@@ -121,3 +122,25 @@ views of the placed slice, so they are estimates, and they time the top's own re
      - 0 (router and sign-off)
      - 16,603,447 (cells and macros)
      - ``t1_top_routed.rst``
+   * - R4
+     - ``bf_slice``
+     - 0a055d1
+     - R3 rebuilt on the RTL of 0216df7: the same databases; whole sign-off
+     - +0.585 (sign-off)
+     - 0.00
+     - +0.066 (sign-off, fast)
+     - 0
+     - 0 (sign-off)
+     - 2,007,858, 52.17%
+     - ``r4_t2_second_pass.rst``
+   * - T2
+     - ``figeac_bf``
+     - 1f14980
+     - GDS, clock balanced on sign-off's extraction in the ECO; whole sign-off
+     - +0.453 (sign-off, views)
+     - 0.00
+     - +0.053 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 16,606,319 (cells and macros)
+     - ``r4_t2_second_pass.rst``

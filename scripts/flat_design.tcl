@@ -24,7 +24,8 @@ proc flat_sessions {script} {
   set modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : "func shift"}]
   set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
   set limit [expr {[info exists ::env(TIMEOUT)] ? $::env(TIMEOUT) : 3600}]
-  set work build/scripts/[file rootname [file tail $script]]
+  # FLAT_WORK keeps a bad-input run's logs apart from those of the real one
+  set work [expr {[info exists ::env(FLAT_WORK)] ? $::env(FLAT_WORK) : "build/scripts/[file rootname [file tail $script]]"}]
   file mkdir $work
   foreach {name default} $::flat_inputs {
     puts [format "%-16s %s" $name [flat_input $name]]

@@ -51,13 +51,13 @@ flat-timing:
 	$(STA_RUN) scripts/flat_timing.tcl
 
 flat-timing-bad:
-	$(call expect_failure,MODES=func CORNERS=slow SLICE_SPEF_SLOW=tests/cases/flat_timing/clock_net_only.spef $(STA_RUN) scripts/flat_timing.tcl,flat_timing_bad,unannotated and)
+	$(call expect_failure,MODES=func CORNERS=slow FLAT_WORK=$(SCRIPTS_BUILD)/flat_timing_bad SLICE_SPEF_SLOW=tests/cases/flat_timing/clock_net_only.spef $(STA_RUN) scripts/flat_timing.tcl,flat_timing_bad,unannotated and)
 
 clock-report:
 	$(STA_RUN) scripts/clock_report.tcl
 
 clock-report-bad:
-	$(call expect_failure,MODES=func CORNERS=slow CLOCK_LIMITS="$$(cat tests/cases/clock_report/tight.limits)" $(STA_RUN) scripts/clock_report.tcl,clock_report_bad,FAIL .*u_slice0 skew over)
+	$(call expect_failure,MODES=func CORNERS=slow FLAT_WORK=$(SCRIPTS_BUILD)/clock_report_bad CLOCK_LIMITS="$$(cat tests/cases/clock_report/tight.limits)" $(STA_RUN) scripts/clock_report.tcl,clock_report_bad,FAIL .*u_slice0 skew over)
 
 # TM2.bR on the top's layout
 tm2-spacing:
@@ -86,4 +86,4 @@ pictures:
 	$${PYTHON_EXE:?PYTHON_EXE is not set} scripts/gds_picture.py $(SCRIPTS_RESULTS)/bf_slice/eco/6_final.gds \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/bf_slice_r3_routed.png 1200
 	$${PYTHON_EXE} scripts/gds_picture.py $(TOP_GDS) $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
-	  runs/figeac_bf_t1_routed.png 1600
+	  runs/figeac_bf_t2_routed.png 1600
