@@ -1,9 +1,13 @@
 # the flat design of figeac_bf for flat_timing.tcl and clock_report.tcl: each input is an
-# environment variable, and the flow's result is its default
+# environment variable, and the flow's result is its default. The netlists are those that sign-off
+# exports from each level's final database, which keep the antenna diodes: the flow's 6_final.v
+# leaves out physical-only cells, and the SPEF runs many nets through a diode's pin, so that with it
+# the timer dropped those nodes (3,200 'net not found' warnings) and 84 drivers lost part of their
+# network (run T2)
 set results build/flow/results/ihp-sg13g2
 set flat_inputs [list \
-  TOP_NETLIST $results/figeac_bf/eco/6_final.v \
-  SLICE_NETLIST $results/bf_slice/eco/6_final.v \
+  TOP_NETLIST build/signoff/figeac_bf/layout/final.v \
+  SLICE_NETLIST build/signoff/bf_slice/layout/final.v \
   TOP_SPEF_SLOW $results/figeac_bf/eco/6_final.spef \
   TOP_SPEF_FAST $results/figeac_bf/eco/6_final.spef \
   SLICE_SPEF_SLOW $results/bf_slice/eco/6_final.spef \

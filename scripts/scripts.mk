@@ -5,7 +5,11 @@ SLICE_FINAL ?= $(SCRIPTS_RESULTS)/bf_slice/eco/6_final.v
 TOP_FINAL ?= $(SCRIPTS_RESULTS)/figeac_bf/eco/6_final.v
 TOP_GDS ?= $(SCRIPTS_RESULTS)/figeac_bf/eco/6_final.gds
 SCRIPTS_BUILD := build/scripts
-STA_RUN := TOP_NETLIST=$(TOP_FINAL) SLICE_NETLIST=$(SLICE_FINAL) sta -no_init -no_splash -exit
+# flat timing and the clock report read the netlists that sign-off exports from the final databases,
+# which keep the antenna diodes that 6_final.v leaves out (flat_design.tcl)
+FLAT_TOP_NETLIST ?= build/signoff/figeac_bf/layout/final.v
+FLAT_SLICE_NETLIST ?= build/signoff/bf_slice/layout/final.v
+STA_RUN := TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) sta -no_init -no_splash -exit
 
 # $(1) command, $(2) log name, $(3) text the failure must show
 define expect_failure
