@@ -158,20 +158,28 @@ both whole runs passes: IR drop 0.063% in the slice and at the top (each at most
 Project's own checks
 --------------------
 
-Run on the final netlists of both levels and on sign-off's extraction of each (``build/signoff/LEVEL/parasitics``),
-each also on its bad input in ``tests/cases``, where each failed as it must:
+Run on sign-off's extraction of each level (``build/signoff/LEVEL/parasitics``), each also on its bad input in
+``tests/cases``, where each failed as it must. Flat timing and the clock report ran twice. The first time they read
+the flow's final netlists (``6_final.v``), which leave out the antenna diodes; sign-off's SPEF runs many nets through
+a diode's pin, so the timer dropped those nodes (3,200 "net not found" warnings) and 84 drivers lost part of their
+network (58 inside the slices, 26 at the top), which the flat timing script failed on its own rule, with every slack
+positive (worst setup +0.119 ns at the top, slow). The second time (commit 54a3124) they read the netlists that sign-off exports from
+the same final databases (``build/signoff/LEVEL/layout/final.v``), which keep the diodes: no warning, every driver
+with a load annotated, and both scripts pass. Scan shift, four-state and the checks on the layout read the flow's
+netlists and GDS.
 
 .. code-block:: text
 
-   func  slow setup top_to_slice     3.580 ns
-   func  slow hold  slice_to_top     0.518 ns
+   func  slow setup top_to_slice     3.567 ns
+   func  slow hold  slice_to_top     0.519 ns
    func  slow setup inside_slices    0.297 ns
-   func  slow setup top              0.119 ns
+   func  slow setup top              0.108 ns  u_beam.stage1_x[22]$_DFF_P_/Q -> u_beam.low_ri[22]$_DFF_P_/D
    func  fast hold  inside_slices    0.031 ns
    func  fast hold  top              0.033 ns
-   shift fast hold  top              0.033 ns
-   FAIL func slow: 0 unannotated and 84 partially annotated drivers with loads      (alike in every mode and corner)
-   func  slow clk insertion from the port, worst              4.480  limit 5.1
+   func  fast hold  slice_to_top     0.158 ns
+   func slow: every driver with a load annotated (1581 without one)     (alike in every mode and corner)
+   flat_timing: PASS
+   func  slow clk insertion from the port, worst              4.481  limit 5.1
    func  slow clk skew, flat over 29388 registers             0.603  limit 0.7
    func  slow clk skew within the top                         0.491
    func  fast clk skew, flat over 29388 registers             0.298  limit 0.7
@@ -179,20 +187,12 @@ each also on its bad input in ``tests/cases``, where each failed as it must:
    func  slow u_slice0 skew over 6631 registers               0.446  limit 0.5
    func  slow u_frame_buf.u_sram.u_sram/A_CLK offset         -1.620
    func  slow u_slice0/u_sram_ports.u_cov_noise.u_sram/A_CLK offset   -1.624
-   func  slow top hold buffers, 12753 of 433410 um2           0.029  limit 0.10
-   func  slow slice level hold buffers, 105946 of 3723413 um2    0.028  limit 0.10
+   func  slow top hold buffers, 12753 of 435076 um2           0.029  limit 0.10
+   func  slow slice level hold buffers, 105946 of 3725503 um2    0.028  limit 0.10
    clock_report: PASS
    scan_shift: 10775 checks, 0 failures, 1917 cycles, 363 s
    scan_shift: PASS figeac_bf, 21 chains
    fourstate: figeac_bf, 400 cycles, 2165 samples, 0 failures, 26 s
    tm2_spacing: figeac_bf: 74 TopMetal2 polygons, 74 wider than 5.0 um
    tm2_spacing: PASS figeac_bf
-
-Every slack of the flat timing is positive; its script fails on its own rule, that every driver with a load be
-annotated. Of the 84 drivers that are annotated only in part (the report of ``func fast``), 58 lie inside the slices
-(14 to 16 in each) and 26 at the top. For 7 of them the load that the annotation misses lies across a slice's edge,
-where the top's SPEF and the slice's each hold one side of the net; for the other 77 the missing load pin is at the
-driver's own level, a pin that sign-off's SPEF of that level does not name on the driver's net (for instance
-``fanout6127/X`` to ``_16804_/B`` at the top). The cause was not found in this pass. The delays of those drivers leave
-out the missing wire and pin load and so read slightly optimistic; how much was not measured. (The log of ``func slow``
-in ``build/scripts/flat_timing`` is the bad-input run's, which writes the same file after the real one.)
+   report_figures: PASS

@@ -10,15 +10,16 @@ placed instances of one hardened bin slice (`bf_slice`, 2,150 x 1,820 um), 14 SR
 
 **Status.** Both levels are signed off. `signoff run signoff/bf_slice.toml` ends in `SIGNOFF PASS` on the slice of
 run R4 (commit 0a055d1; the same databases as R3), and `signoff run signoff/figeac_bf.toml` ends in `SIGNOFF PASS`
-(30 checks) on the top of run T2 (commit 1f14980), both written to `runs/signoff.csv`. The project's own checks on the
-final netlists and sign-off's extraction pass except one: flat timing across both levels has every slack positive, but
-its script fails because 84 drivers are only partly annotated by that extraction. That miss stands in
-`signoff/pending`. The RTL is frozen at commit 0216df7 (design plan, section "RTL freeze").
+(30 checks) on the top of run T2 (commit 1f14980), both written to `runs/signoff.csv`. The project's own checks pass
+on the final netlists and sign-off's extraction: flat timing across both levels in func and shift at the slow and fast
+corners, the clock report, scan shift, four-state reset, TopMetal2 spacing and the report figures. `signoff/pending`
+is empty. The RTL is frozen at commit 0216df7 (design plan, section "RTL freeze").
 
 ## Targets against measured results
 
 Slow corner 1.08 V 125 C with 5% OCV unless stated. Runs are in `runs/index.rst`; sign-off figures are from the whole
-`signoff run` of the level named; the records are `runs/r4_t2_second_pass.rst` (R4, T2) and `runs/r3_slice_routed.rst`
+`signoff run` of the level named; figures of the project's own checks name the commit of the script that made them,
+run on T2's final databases; the records are `runs/r4_t2_second_pass.rst` (R4, T2) and `runs/r3_slice_routed.rst`
 (R3, whose databases R4 repeats byte for byte).
 
 | target | limit | measured | run, commit | state |
@@ -28,17 +29,17 @@ Slow corner 1.08 V 125 C with 5% OCV unless stated. Runs are in `runs/index.rst`
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | T2, 1f14980 | closed |
 | core clock 87.5 MHz, slice | 0 ns slack | setup +0.585 ns (slow), hold +0.066 ns (fast) | R4 sign-off, 0a055d1 | closed |
 | core clock 87.5 MHz, top (slice by its views) | 0 ns slack | all 39 slack items pass: setup +0.453 ns, hold +0.053 ns | T2 sign-off, 1f14980 | closed |
-| flat timing over both levels | 0 ns slack | every group positive in func and shift at slow and fast; worst setup +0.119 ns (top, slow), worst hold +0.031 ns (slices, fast); 84 drivers only partly annotated | T2, `make flat-timing`, 1f14980 | open (annotation) |
+| flat timing over both levels | 0 ns slack | every group positive in func and shift at slow and fast; worst setup +0.108 ns (top, slow), worst hold +0.031 ns (slices, fast); every driver with a load annotated | T2, `make flat-timing`, 54a3124 | closed |
 | APB 25 MHz, scan shift 20 MHz | constrained, met | both modes timed at both levels; slack passes | R4, 0a055d1; T2, 1f14980 | closed |
-| slice insertion | 2.7 ns | 2.46 to 2.48 ns worst in each instance, flat (slow) | T2, `make clock-report`, 1f14980 | closed |
-| slice skew | 0.5 ns | 0.418 ns (slice sign-off), 0.446 ns in each instance flat (slow) | R4, 0a055d1; T2, 1f14980 | closed |
-| flat insertion | 5.1 ns | 4.480 ns (slow) | T2, `make clock-report`, 1f14980 | closed |
-| flat skew | 0.7 ns | 0.603 ns (slow), 0.298 ns (fast) | T2, `make clock-report`, 1f14980 | closed |
+| slice insertion | 2.7 ns | 2.46 to 2.48 ns worst in each instance, flat (slow) | T2, `make clock-report`, 54a3124 | closed |
+| slice skew | 0.5 ns | 0.418 ns (slice sign-off), 0.446 ns in each instance flat (slow) | R4, 0a055d1; T2, `make clock-report`, 54a3124 | closed |
+| flat insertion | 5.1 ns | 4.481 ns (slow) | T2, `make clock-report`, 54a3124 | closed |
+| flat skew | 0.7 ns | 0.603 ns (slow), 0.298 ns (fast) | T2, `make clock-report`, 54a3124 | closed |
 | top port skew | 0.5 ns | 0.285 ns (slow) | T2 sign-off (clocks), 1f14980 | closed |
 | clock-pin slew | 150 ps (typical) | 134.5 ps at the top, 84.6 ps in the slice | T2 and R4 sign-off (clocks) | closed |
-| SRAM early clock | about 1.5 ns | covariance SRAMs 1.62 and 1.55 ns, `frame_buf` 1.62 ns ahead of their read registers (flat, slow) | T2, `make clock-report`, 1f14980 | closed |
+| SRAM early clock | about 1.5 ns | covariance SRAMs 1.62 and 1.55 ns, `frame_buf` 1.62 ns ahead of their read registers (flat, slow) | T2, `make clock-report`, 54a3124 | closed |
 | clock tree fanout | 8 | no fanout item fails at either level | R4 and T2 sign-off (electrical) | closed |
-| hold buffers | under 10% of cell area per level | 2.9% at the top, 2.8% in each slice instance | T2, `make clock-report`, 1f14980 | closed |
+| hold buffers | under 10% of cell area per level | 2.9% at the top, 2.8% in each slice instance | T2, `make clock-report`, 54a3124 | closed |
 | utilization per slice | 52% | 52.17% | R4 sign-off (placement), 0a055d1 | closed |
 | plain channels between slices | at most 40 um | 39.6 um (south row), 39.7 um (rows) | `make check-floorplan`, P5, 742e495 | closed |
 | static IR drop | 1.5% top, 1.5% slice | slice 0.063%, top 0.063% (fed over its TopMetal2 pins) | R4 and T2 sign-off, `make report-figures`, 1f14980 | closed |
@@ -52,10 +53,6 @@ Slow corner 1.08 V 125 C with 5% OCV unless stated. Runs are in `runs/index.rst`
 
 ## Open items
 
-- Flat timing: 84 drivers are only partly annotated by sign-off's extraction (58 inside the slices, 26 at the top; 7
-  miss a load across a slice's edge, the others a load pin at their own level that the level's SPEF does not name),
-  which the project's script fails; the slacks themselves are all positive. The cause of the missing pins was not
-  found, and the optimism that they leave in those drivers' delays was not measured.
 - Sign-off's antenna check leaves the slice inputs out at the top (the slice abstract has no `ANTENNAGATEAREA`); the
   flow puts a diode beside each of them, and the kit's stricter antenna deck was not run on the top's GDS.
 - Stage stamps written by hand: after R4's make, the slice ECO's and views' stamps for the `eco.tcl` it had run with;
@@ -80,7 +77,8 @@ in CI on the timing views of the placed slice (`SLICE_VIEW_SOURCE=placed`).
 
 `make signoff` builds both levels to their final GDS (slice, slice ECO, slice views, top, top ECO), runs `signoff run`
 on the slice and then on the top, then the floorplan checks and the project's own checks (`scripts/scripts.mk`, target
-`own-checks`): flat timing across both levels, the clock report, scan shift and four-state simulations on the final
+`own-checks`): flat timing across both levels and the clock report (on the netlists that sign-off exports from the
+final databases, which keep the antenna diodes), scan shift and four-state simulations on the final
 netlists, TopMetal2 spacing, and the IR split and slice utilization from both sign-off reports. Each own check is also
 run on a bad input from `tests/cases/` and must fail there.
 
