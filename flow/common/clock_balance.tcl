@@ -130,8 +130,9 @@ proc chain_delay_cells {iterm head} {
 
 # the delay cells, largest first
 set ::clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-# their delay at the slow corner with 0.1 ns at the input and a light load (Liberty's cell_rise
-# tables), rounded up a little: the steps below choose by it and then measure what they got
+# their delay at the slow corner, read from Liberty's cell_rise tables at about 0.1 ns at the input
+# and a light load, to the nearest few ten picoseconds: the steps below choose by it and then
+# measure what they got
 set ::clock_delay_nominal {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd2_1 0.38 sg13g2_dlygate4sd1_1 0.28
   sg13g2_buf_2 0.14}
 
@@ -220,7 +221,7 @@ proc mean_of {entries} {
 }
 
 # the branches behind the clock gates: the tree builder hangs each gate on its tree as a sink and
-# builds the gate's own subtree without balancing it against the rest (run T1, sign-off's
+# builds the gate's own subtree apart, balancing it against the rest only coarsely (run T1, sign-off's
 # extraction: branch means from 3.44 to 3.91 ns, the registers without a gate at 3.96 ns). Each
 # gate whose registers arrive more than tolerance ahead of the registers without a gate gets delay
 # cells ahead of its clock pin, chosen by their nominal delay and measured after each round (refresh

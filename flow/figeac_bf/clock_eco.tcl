@@ -1,11 +1,15 @@
 # the top's clock balance on sign-off's extraction, sourced by eco.tcl (ECO_CLOCK_TCL) after its
 # design repair and before its timing repair. The tree step balanced on placement estimates; here
 # the same three steps are measured again on sign-off's own extraction of the routed top and
-# mended by delay cells only, which the ECO then places and routes with its other edits:
-# 1. the branches behind the clock gates to the registers without a gate (clock_balance.tcl);
-# 2. the four slice clock pins to the latest of them, and the top's registers (by a delay cell at
-#    the head of the tree's trunk) or the slice pins to each other through the slices' insertion;
-# 3. each group of retiming registers to the mean of the top's registers.
+# mended at the heads of whole branches, which the ECO then places and routes with its other edits:
+# 1. the branches behind the clock gates to the registers without a gate, by delay cells ahead of
+#    the gates (clock_balance.tcl);
+# 2. the four slice clock pins to the latest of them, and the top's registers against the slice
+#    pins plus the slices' mean insertion: delay cells at the head of the tree's trunk if the top's
+#    registers are early, at the heads of the slice chains if the slices are;
+# 3. each group of retiming registers to the mean of the top's registers, by a delay cell at the
+#    head of its chain, or by taking one of its chain's delay cells out if the group is late;
+# then clock nets with a clock pin over the slew bound get copies of their driver (at the end).
 # New nets are estimated from placement with the top's clock wire estimate (set_top_clock_wire_rc),
 # every other net keeps sign-off's extraction.
 source [file join $::env(FIGEAC_ROOT) flow common clock_balance.tcl]
