@@ -198,3 +198,21 @@ netlists and GDS.
    tm2_spacing: figeac_bf: 74 TopMetal2 polygons, 74 wider than 5.0 um
    tm2_spacing: PASS figeac_bf
    report_figures: PASS
+
+Antenna probe
+-------------
+
+Sign-off's antenna check notes that it leaves the slice inputs out at the top, for want of ``ANTENNAGATEAREA`` in the
+slice abstract. A copy of the kit's ``antenna.drc``, changed at run time so that a diode counts only where the gate's
+own net reaches it below the metal that joins the driver, was run once on T2's merged GDS (klayout, 49 minutes); it is
+not one of the project's checks and is not kept in the repository. It flags 7 gates, 14 gate shapes, on Metal2 and up
+(cumulative ratio, limit 200):
+
+.. code-block:: text
+
+   inside u_frame_buf.u_sram.u_sram, at its input pins     236.0, 228.3, 204.8, 204.1
+   inside u_slice1                                         200.1
+   top buffers fanout3812, fanout3637                      200.4, 200.0
+
+Two lie above the 220 that is usually let stand, both inside the ``frame_buf`` SRAM where top nets meet its input
+pins. Diodes at those pins, as the flow puts at the slice edges, would be the remedy; it is not made.

@@ -54,7 +54,12 @@ run on T2's final databases; the records are `runs/r4_t2_second_pass.rst` (R4, T
 ## Open items
 
 - Sign-off's antenna check leaves the slice inputs out at the top (the slice abstract has no `ANTENNAGATEAREA`); the
-  flow puts a diode beside each of them, and the kit's stricter antenna deck was not run on the top's GDS.
+  flow puts a diode beside each of them. A run-time copy of the kit's antenna deck made stricter (a diode counts only
+  where the gate's own net reaches it below the metal that joins the driver), run once on T2's merged GDS outside the
+  project's checks, flags 7 gates (14 gate shapes) at cumulative ratios of 200.0 to 236.0 against 200: two inside the
+  `frame_buf` SRAM at its input pins (236.0 and 228.3, above the 220 that is usually let stand), two inside it at
+  204.1 and 204.8, one inside `u_slice1` (200.1) and two top buffers (200.0, 200.4). Not mended: diodes at
+  `frame_buf`'s input pins, as at the slice edges, would be the remedy.
 - Stage stamps written by hand: after R4's make, the slice ECO's and views' stamps for the `eco.tcl` it had run with;
   in T2, the route stage's stamp after its routing was resumed from the first of two global routes (records in
   `runs/`). Commit 5afd30b changed comments alone in two clock files that the top's route and ECO stages hash, so a
