@@ -78,6 +78,23 @@ proc insert_delay_before {head_inst master_name tag {pin_name A}} {
   return $delay
 }
 
+# the output pin that drives the net of iterm, or "" where the pin has no net or the net no driver;
+# the walks up a clock chain below (chain_delay_cells, clock_gate_of; clock_head_of in
+# clock_eco.tcl) take one step with it
+proc clock_driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver ""
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver $candidate
+    }
+  }
+  return $driver
+}
+
 # takes a delay cell out of a clock chain: the loads of its output net move to its input net, which
 # loses its wire so that the ECO routes it again; returns that net
 proc remove_delay_cell {inst} {
@@ -107,12 +124,7 @@ proc remove_delay_cell {inst} {
 proc chain_delay_cells {iterm head} {
   set cells {}
   for {set depth 0} {$depth < 200} {incr depth} {
-    set driver ""
-    foreach candidate [[$iterm getNet] getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
+    set driver [clock_driver_of $iterm]
     if {$driver eq ""} {
       break
     }
@@ -165,16 +177,7 @@ proc set_top_clock_wire_rc {} {
 # clock, or "" where the pin hangs on the tree without a gate
 proc clock_gate_of {iterm} {
   for {set depth 0} {$depth < 100} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
+    set driver [clock_driver_of $iterm]
     if {$driver eq ""} {
       return ""
     }
@@ -195,15 +198,7 @@ proc clock_gate_of {iterm} {
 proc gated_register_arrivals {clock} {
   set block [ord::get_db_block]
   set branches {}
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    set ref [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match RM_IHPSG13_* $ref] || $ref eq "bf_slice" || [is_group_register $pin]} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-      continue
-    }
+  foreach {pin arrival} [top_register_arrivals $clock] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set pin_name [get_property $pin lib_pin_name]
     set gate [clock_gate_of [$inst findITerm $pin_name]]
@@ -303,8 +298,10 @@ proc delay_to_target {head tag probe target tolerance} {
   return $head
 }
 
-proc mean_register_arrival {clock} {
-  set values {}
+# the clock pins of a clock's top registers with their latest arrival, as a flat list of pin and
+# arrival: SRAMs, hardened blocks and the register groups left out, and pins without an arrival
+proc top_register_arrivals {clock} {
+  set pairs {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set ref [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match RM_IHPSG13_* $ref] || $ref eq "bf_slice" || [is_group_register $pin]} {
@@ -312,9 +309,14 @@ proc mean_register_arrival {clock} {
     }
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
-      lappend values $arrival
+      lappend pairs $pin $arrival
     }
   }
+  return $pairs
+}
+
+proc mean_register_arrival {clock} {
+  set values [dict values [top_register_arrivals $clock]]
   if {[llength $values] == 0} {
     error "clock_balance: no top register with a clock arrival"
   }
@@ -476,15 +478,7 @@ proc balance_block_clocks {port step buffer block_insertion} {
 
 proc probe_register {clock arrival} {
   set best {}
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    set ref [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match RM_IHPSG13_* $ref] || $ref eq "bf_slice" || [is_group_register $pin]} {
-      continue
-    }
-    set value [get_property $pin arrival_max_rise]
-    if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
-      continue
-    }
+  foreach {pin value} [top_register_arrivals $clock] {
     set distance [expr {abs($value - $arrival)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
       set best [list $distance [get_full_name [get_cells -of_objects $pin]] [get_name $pin]]

@@ -28,16 +28,7 @@ proc eco_clock_refresh {} {
 # on stop_net
 proc clock_head_of {iterm stop_net} {
   for {set depth 0} {$depth < 200} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      break
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
+    set driver [clock_driver_of $iterm]
     if {$driver eq ""} {
       break
     }
