@@ -70,8 +70,9 @@ Top, run T2
 ``do-route``, which runs global routing again; the second global route was stopped five minutes in and routing went on
 from the first one's database with ``do-5_2_route`` onwards (the stage stamp written by hand after it), and the flow
 calls ``do-route`` alone since commit 1f14980. The ECO ran as a stage of ``make`` with ``clock_eco.tcl`` of commit
-a9c2faf. The inputs of every stage are those of commit 1f14980; a later commit changed comments alone in
-``clock_balance.tcl`` and ``clock_eco.tcl`` (the header and the text on the delay cells' nominal delays), so that
+a9c2faf. The inputs of every stage are those of commit 1f14980. Two later commits changed ``clock_balance.tcl`` and
+``clock_eco.tcl`` without changing what they do: comments alone (5afd30b), and shared helpers for the register filter
+and the walk up a clock chain (6e5f45d, whose outputs on T2's final database equal the former code's), so that
 ``make`` would now run the top's route and ECO stages again.
 
 From the tree step's log (slow corner, clock wires at the fitted estimate):

@@ -62,8 +62,9 @@ run on T2's final databases; the records are `runs/r4_t2_second_pass.rst` (R4, T
   `frame_buf`'s input pins, as at the slice edges, would be the remedy.
 - Stage stamps written by hand: after R4's make, the slice ECO's and views' stamps for the `eco.tcl` it had run with;
   in T2, the route stage's stamp after its routing was resumed from the first of two global routes (records in
-  `runs/`). Commit 5afd30b changed comments alone in two clock files that the top's route and ECO stages hash, so a
-  local `make` would run those two stages again. A clean `make signoff` rebuilds every result from the committed
+  `runs/`). Commits 5afd30b (comments) and 6e5f45d (shared helpers, same results on T2's database) changed two clock
+  files that the top's route and ECO stages hash without changing what they do, so a local `make` would run those
+  two stages again. A clean `make signoff` rebuilds every result from the committed
   files; that whole rebuild was not run.
 - Global route of the top spends 25 of its 30 minutes in hold-repair iterations that gain nothing (stuck at +0.061 ns
   against a 0.12 ns margin on one slice-to-top link).
