@@ -36,18 +36,18 @@ run on T2's final databases; the records are `runs/r4_t2_second_pass.rst` (R4, T
 | flat insertion | 5.1 ns | 4.481 ns (slow) | T2, `make clock-report`, 54a3124 | closed |
 | flat skew | 0.7 ns | 0.603 ns (slow), 0.298 ns (fast) | T2, `make clock-report`, 54a3124 | closed |
 | top port skew | 0.5 ns | 0.285 ns (slow) | T2 sign-off (clocks), 1f14980 | closed |
-| clock-pin slew | 150 ps (typical) | 134.5 ps at the top, 84.6 ps in the slice | T2 and R4 sign-off (clocks) | closed |
+| clock-pin slew | 150 ps (typical) | 134.5 ps at the top, 84.6 ps in the slice | T2 sign-off (clocks), 1f14980; R4 sign-off (clocks), 0a055d1 | closed |
 | SRAM early clock | about 1.5 ns | covariance SRAMs 1.62 and 1.55 ns, `frame_buf` 1.62 ns ahead of their read registers (flat, slow) | T2, `make clock-report`, 54a3124 | closed |
-| clock tree fanout | 8 | no fanout item fails at either level | R4 and T2 sign-off (electrical) | closed |
+| clock tree fanout | 8 | no fanout item fails at either level | R4 sign-off (electrical), 0a055d1; T2 sign-off (electrical), 1f14980 | closed |
 | hold buffers | under 10% of cell area per level | 2.9% at the top, 2.8% in each slice instance | T2, `make clock-report`, 54a3124 | closed |
 | utilization per slice | 52% | 52.17% | R4 sign-off (placement), 0a055d1 | closed |
 | plain channels between slices | at most 40 um | 39.6 um (south row), 39.7 um (rows) | `make check-floorplan`, P5, 742e495 | closed |
-| static IR drop | 1.5% top, 1.5% slice | slice 0.063%, top 0.063% (fed over its TopMetal2 pins) | R4 and T2 sign-off, `make report-figures`, 1f14980 | closed |
+| static IR drop | 1.5% top, 1.5% slice | slice 0.063%, top 0.063% (fed over its TopMetal2 pins) | R4 sign-off, 0a055d1; T2 sign-off and `make report-figures`, 1f14980 | closed |
 | TopMetal2 spacing TM2.bR | no violation | 74 TopMetal2 polygons, none too close | T2, `make tm2-spacing`, 1f14980 | closed |
 | scan | 4 chains a slice, 4 clk + 1 pclk at the top, slice chains retimed | 21 chains shifted through on the final netlists, 10,775 checks, 0 failures | T2, `make scan-shift`, 1f14980 | closed |
 | reset | no control output unknown after reset | four-state simulation passes on the final netlists of both levels | T2, `make fourstate-netlist`, 1f14980 | closed |
-| coverage | 90% lines and branches | 98.0% lines, 97.2% branches (slice); 98.2%, 96.7% (top) | R4 and T2 sign-off; in CI | closed |
-| gate-level simulation | pass | 24 of 24 runs (slice), 16 of 16 (top) | R4 and T2 sign-off (gatesim) | closed |
+| coverage | 90% lines and branches | 98.0% lines, 97.2% branches (slice); 98.2%, 96.7% (top) | R4 sign-off, 0a055d1; T2 sign-off, 1f14980; in CI | closed |
+| gate-level simulation | pass | 24 of 24 runs (slice), 16 of 16 (top) | R4 sign-off (gatesim), 0a055d1; T2 sign-off (gatesim), 1f14980 | closed |
 | top detailed route, DRC, LVS, equivalence, power | pass | 0 router violations, DRC and LVS pass; 103.9 mW on the workload | T2 sign-off, 1f14980 | closed |
 | cells | 18,000 a slice, 12,000 top (plan) | slice 46,859 synthesized cells; top 22,776 placed cells | R4, 0a055d1; T2, 1f14980 | over the plan, inside the sign-off size bar |
 
