@@ -11,10 +11,19 @@ SIGNOFF_CORES ?= 8
 
 # the whole sign-off: both levels routed to GDS, the slice's run, then the top's, then the project's
 # own checks on the final netlists and layouts, timed flat on sign-off's extraction of each level
+# (each level's run needs only that level's final stages, so that with make -j2 the slice's run goes
+# on beside the top's flow; SLICE_SIGNOFF_CORES keeps the two within the machine's cores; SIGNOFF_ARGS
+# passes --record, which writes the runs' figures to runs/signoff.csv)
 SIGNOFF_SPEF = build/signoff/$(1)/parasitics/$(2).spef
-signoff: bf_slice-eco figeac_bf-eco
-	signoff run signoff/bf_slice.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/figeac_bf.toml -j $(SIGNOFF_CORES)
+SLICE_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
+.PHONY: signoff-bf_slice signoff-figeac_bf
+signoff-bf_slice: bf_slice-eco
+	signoff run signoff/bf_slice.toml -j $(SLICE_SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+signoff-figeac_bf: figeac_bf-eco
+	signoff run signoff/figeac_bf.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+signoff: signoff-bf_slice signoff-figeac_bf
 	$(MAKE) check-floorplan
 	$(MAKE) own-checks \
 	  TOP_SPEF_SLOW=$(call SIGNOFF_SPEF,figeac_bf,slow_1p08V_125C) TOP_SPEF_FAST=$(call SIGNOFF_SPEF,figeac_bf,fast_1p32V_m40C) \

@@ -14,6 +14,9 @@ Make targets
 
 A stage runs again when the content of its inputs changes: RTL, constraints, configuration, the stage's Tcl and the hash
 of the stage before it. Dates alone do not rerun a stage. ``NUM_CORES`` is 4 unless it is given on the command line.
+The route and ECO stages run in steps, each with its own stamp in ``build/flow/stamps``, so that ``make`` resumes a
+stopped run at the first step that did not finish and never repeats one that did. A stamp is touched only by ``make``
+after its step has finished and is never written by hand.
 
 .. list-table::
    :header-rows: 1
@@ -23,10 +26,12 @@ of the stage before it. Dates alone do not rerun a stage. ``NUM_CORES`` is 4 unl
    * - ``bf_slice-synth``, ``bf_slice-floorplan``, ``bf_slice-place``
      - slice netlist, floorplan with grid and scan registers, placed database with stitched chains
    * - ``bf_slice-route``
-     - clock tree, global and detailed routing, fill and GDS of the slice (variant ``base``)
+     - clock tree, global and detailed routing, fill and GDS of the slice (variant ``base``), in the steps
+       ``bf_slice-route-cts``, ``-route-grt``, ``-route-drt`` and the last one (density fill, final report, GDS)
    * - ``bf_slice-eco``
      - ``signoff run --only parasitics`` on the base variant, the timing ECO on that extraction
-       (``flow/common/eco.tcl``), then the final report and GDS of the variant ``eco``, which is the slice's result
+       (``flow/common/eco.tcl``), then the final report and GDS of the variant ``eco``, which is the slice's result, in
+       the steps ``bf_slice-eco-extract``, ``-eco-edit`` and the last one
    * - ``bf_slice-views``
      - ``build/flow/views``: LEF and Liberty for slow, fast and typical of the final slice, one session a corner, from
        an SDC without the port drivers, and the mean clock arrival at its registers for the top's clock balance
@@ -38,8 +43,9 @@ of the stage before it. Dates alone do not rerun a stage. ``NUM_CORES`` is 4 unl
    * - ``figeac_bf-route``, ``figeac_bf-eco``
      - as for the slice; the top's results are its variant ``eco``
    * - ``signoff`` (top-level Makefile)
-     - both levels to their ECO variant, ``signoff run`` of the slice, then of the top, then the project's own checks
-       (``scripts/scripts.mk``, target ``own-checks``) on sign-off's extraction of each level
+     - both levels to their ECO variant, ``signoff run`` of each level (``signoff-bf_slice`` needs only the slice, so
+       with ``make -j2`` it runs beside the top's flow), then the project's own checks (``scripts/scripts.mk``, target
+       ``own-checks``) on sign-off's extraction of each level
    * - ``ci-flow``, ``ci-flow-bad``
      - slice through placement, then the CI checks and the floorplan check of the slice; the CI checks fed constraints
        that name a missing port, which must fail
@@ -47,6 +53,44 @@ of the stage before it. Dates alone do not rerun a stage. ``NUM_CORES`` is 4 unl
      - floorplan and scan targets of both levels; the same check fed a wrong routing setting, which must fail
    * - ``bf_slice-early``, ``figeac_bf-early``
      - ``signoff run --early`` on the placed database of the level
+
+Each stage's hash covers the files below and the hash of the stage before it, so a change reruns that stage and every
+later one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Inputs hashed
+   * - slice ``synth``
+     - ``rtl/common/*.sv``, ``rtl/slice/*.sv``, ``flow/outline.mk``, ``flow/bf_slice/config.mk``, ``bf_slice.sdc``
+   * - slice ``floorplan``
+     - the outline, the configuration and SDC, ``macros.tcl``, ``scan.tcl``, ``scan_swap.tcl``, ``tracks.tcl``,
+       ``fastroute.tcl``, ``rows.tcl``, ``flow/bf_slice/floorplan.tcl``, ``pdn.tcl``
+   * - slice ``place``
+     - ``scan_stitch.tcl``, ``place_repair.tcl``, ``via_rc.tcl``
+   * - slice ``route``
+     - ``pre_cts.tcl``, ``clock_taps.tcl``, ``post_cts.tcl``, ``pre_grt.tcl``, ``via_rc.tcl``, ``antenna_margin.tcl``
+   * - slice ``eco``
+     - ``eco.tcl``, ``clock_taps.tcl``, ``via_rc.tcl``, ``antenna_margin.tcl``
+   * - ``bf_slice-views``
+     - ``abstract.tcl`` and ``SLICE_VIEW_SOURCE``
+   * - top ``synth``
+     - the slice views' hash, ``rtl/common/*.sv``, ``rtl/top/*.sv``, the outline, ``flow/figeac_bf/config.mk``,
+       ``figeac_bf.sdc``
+   * - top ``floorplan``
+     - as for the slice, with ``flow/figeac_bf/floorplan.tcl``, ``keepouts.tcl`` and ``pdn.tcl``
+   * - top ``place``
+     - ``scan_stitch.tcl``, ``place_repair.tcl``, ``via_rc.tcl``, ``flow/figeac_bf/global_place.tcl``
+   * - top ``route``
+     - ``pre_cts.tcl``, ``clock_taps.tcl``, ``clock_balance.tcl``, ``post_cts.tcl``, ``pre_grt.tcl``, ``post_grt.tcl``,
+       ``via_rc.tcl``, ``block_antennas.tcl``, ``antenna_margin.tcl``
+   * - top ``eco``
+     - ``eco.tcl``, ``clock_taps.tcl``, ``via_rc.tcl``, ``antenna_margin.tcl``, ``flow/figeac_bf/clock_eco.tcl``,
+       ``clock_balance.tcl``
+
+Files in ``flow/common`` unless a folder is given. ORFS itself, the PDK and the ``signoff`` command are not hashed, so a
+change to any of them calls for an empty ``build`` folder.
 
 The CI checks fail on any warning while the SDC is read afresh (a name that matches nothing), on any line from
 ``check_setup`` (unconstrained endpoints, unclocked registers, loops), on a macro outside the core, off the
@@ -323,13 +367,27 @@ setup slack where sign-off read -0.117 ns. ``flow/common/via_rc.tcl`` puts the L
 for the estimates, from the hooks of every stage that times or extracts: placement repair, the tree (pre and post),
 global route and the final report.
 
-Antenna diodes at the slice edges
----------------------------------
+Antennas
+--------
 
-The slice abstract carries no antenna values, so the top's router sees neither the gates behind a slice input nor the
-slice's drivers. Before global routing of the top (``flow/common/block_antennas.tcl``, from ``pre_grt.tcl``) each slice
-input gets an ``sg13g2_antennanp`` just outside the slice edge at its pin, and each gate that a slice output drives gets
-one beside it; detailed placement legalizes them.
+Every antenna repair of the flow (global route, detailed route, ECO) inserts diodes wherever a net reaches 90% of the
+rule's ratio (``ANTENNA_RATIO_MARGIN`` = 10, ``flow/common/antenna_margin.tcl``), so that the kit's rule holds with
+headroom where sign-off's extraction differs from the router's. ORFS calls ``repair_antennas`` without a margin and
+has no setting for one, so the hook wraps the command once per session. ``check_antennas`` still counts faults against
+the rule itself.
+
+The slice abstract gives each signal pin the gate area of the cells that its net feeds inside the slice
+(``ANTENNAGATEAREA``) and the diffusion of its driver and diodes (``ANTENNADIFFAREA``), summed from the cells' LEFs by
+``abstract.tcl``. The wires inside the slice are not given as partial metal areas. ``test_mode`` reaches no cell inside
+the slice and has no antenna data.
+
+At the top, once global routing and its timing repair are done (``flow/common/post_grt.tcl``), each slice input gets an
+``sg13g2_antennanp`` just outside the slice edge at its pin and each gate that a slice output drives gets one beside it
+(``block_antennas.tcl``). Detailed placement legalizes them and an incremental global route joins them. They are placed
+after the repair because a diode beside a load keeps the whole wire from the slice pin on the driver's net, so a hold
+buffer in front of that load only adds to the driver's slew, and the repair takes such a buffer back. With the diodes
+in place before the repair, run T2's global route spent 25 of its 30 minutes with
+``u_collect.g_slice[2].u_rx.beat_valid`` at +0.061 ns against the 0.12 ns margin.
 
 Timing ECO
 ----------

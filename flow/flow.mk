@@ -27,6 +27,29 @@ define hash_inputs
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
+# the route stage of a level in steps, each with a stamp of its own, so that make resumes a stopped
+# run at the first step that did not finish and never reruns one that did: clock tree, global
+# route (with its repairs and antenna diodes), detailed route and fill cells, then density fill,
+# final report and GDS. A step's stamp is newer than the stage's hash and the step before it only
+# once the step has finished; a changed hash reruns every step. $(1) level, $(2) its ORFS call.
+define route_steps
+$$(FLOW_STAMPS)/$(1)-route-cts: $$(FLOW_STAMPS)/$(1)-route.hash $$(FLOW_STAMPS)/$(1)-place
+	$(2) do-cts
+	touch $$@
+
+$$(FLOW_STAMPS)/$(1)-route-grt: $$(FLOW_STAMPS)/$(1)-route-cts
+	$(2) do-5_1_grt
+	touch $$@
+
+$$(FLOW_STAMPS)/$(1)-route-drt: $$(FLOW_STAMPS)/$(1)-route-grt
+	$(2) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $$@
+
+$$(FLOW_STAMPS)/$(1)-route: $$(FLOW_STAMPS)/$(1)-route-drt
+	$(2) do-finish do-gds
+	touch $$@
+endef
+
 .PHONY: flow-force bf_slice-route bf_slice-synth bf_slice-floorplan bf_slice-place bf_slice-views \
   figeac_bf-synth figeac_bf-floorplan figeac_bf-place figeac_bf-grt figeac_bf-route bf_slice-eco figeac_bf-eco \
   ci-flow ci-flow-bad check-floorplan check-floorplan-bf_slice check-floorplan-figeac_bf check-floorplan-bad \
@@ -60,24 +83,30 @@ $(FLOW_STAMPS)/bf_slice-place: $(FLOW_STAMPS)/bf_slice-place.hash $(FLOW_STAMPS)
 # clock tree (early SRAM taps and the fanout split of post_cts.tcl), routing and GDS of the slice
 $(FLOW_STAMPS)/bf_slice-route.hash: $(FLOW_STAMPS)/bf_slice-place.hash flow-force
 	$(call hash_inputs,$< $(addprefix $(FLOW_ROOT)/flow/common/,pre_cts.tcl clock_taps.tcl post_cts.tcl pre_grt.tcl \
-	  via_rc.tcl))
+	  via_rc.tcl antenna_margin.tcl))
 
-$(FLOW_STAMPS)/bf_slice-route: $(FLOW_STAMPS)/bf_slice-route.hash $(FLOW_STAMPS)/bf_slice-place
-	$(SLICE_ORFS) do-cts do-route do-finish do-gds
-	touch $@
+$(eval $(call route_steps,bf_slice,$(SLICE_ORFS)))
 
 # timing ECO of a routed level (eco.tcl) on sign-off's own extraction of it, as the flow variant eco,
-# whose final report and GDS are the level's results; $(1) level, $(2) its ORFS call, $(3) the files
+# whose final report and GDS are the level's results, in three steps with stamps as the route stage's
+# (extraction, the ECO edit and its routing, final report and GDS); $(1) level, $(2) its ORFS call, $(3) the files
 # of the level's own ECO work that eco.tcl sources (ECO_CLOCK_TCL in its configuration)
 define eco_stage
 $$(FLOW_STAMPS)/$(1)-eco.hash: $$(FLOW_STAMPS)/$(1)-route.hash flow-force
-	$$(call hash_inputs,$$< $$(FLOW_ROOT)/flow/common/eco.tcl $(3))
+	$$(call hash_inputs,$$< $$(addprefix $$(FLOW_ROOT)/flow/common/,eco.tcl clock_taps.tcl via_rc.tcl \
+	  antenna_margin.tcl) $(3))
 
-$$(FLOW_STAMPS)/$(1)-eco: $$(FLOW_STAMPS)/$(1)-eco.hash $$(FLOW_STAMPS)/$(1)-route
+$$(FLOW_STAMPS)/$(1)-eco-extract: $$(FLOW_STAMPS)/$(1)-eco.hash $$(FLOW_STAMPS)/$(1)-route
 	signoff run signoff/$(1).toml --only parasitics -D routed=base --out $$(FLOW_BUILD)/eco_extraction/$(1)
+	touch $$@
+
+$$(FLOW_STAMPS)/$(1)-eco-edit: $$(FLOW_STAMPS)/$(1)-eco-extract
 	mkdir -p $$(FLOW_RESULTS)/$(1)/eco
 	$(2) FLOW_VARIANT=eco run RUN_SCRIPT=$$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE=$$(FLOW_RESULTS)/$(1)/base/6_final.odb ECO_SPEF_DIR=$$(FLOW_BUILD)/eco_extraction/$(1)/parasitics
+	touch $$@
+
+$$(FLOW_STAMPS)/$(1)-eco: $$(FLOW_STAMPS)/$(1)-eco-edit
 	$(2) FLOW_VARIANT=eco do-6_report do-gds
 	touch $$@
 
@@ -154,11 +183,9 @@ $(FLOW_STAMPS)/figeac_bf-grt: $(FLOW_STAMPS)/figeac_bf-grt.hash $(FLOW_STAMPS)/f
 # GDS of the top
 $(FLOW_STAMPS)/figeac_bf-route.hash: $(FLOW_STAMPS)/figeac_bf-place.hash flow-force
 	$(call hash_inputs,$< $(addprefix $(FLOW_ROOT)/flow/common/,pre_cts.tcl clock_taps.tcl clock_balance.tcl \
-	  post_cts.tcl pre_grt.tcl via_rc.tcl block_antennas.tcl))
+	  post_cts.tcl pre_grt.tcl post_grt.tcl via_rc.tcl block_antennas.tcl antenna_margin.tcl))
 
-$(FLOW_STAMPS)/figeac_bf-route: $(FLOW_STAMPS)/figeac_bf-route.hash $(FLOW_STAMPS)/figeac_bf-place
-	$(TOP_ORFS) do-cts do-route do-finish do-gds
-	touch $@
+$(eval $(call route_steps,figeac_bf,$(TOP_ORFS)))
 
 figeac_bf-route: $(FLOW_STAMPS)/figeac_bf-route
 $(eval $(call eco_stage,figeac_bf,$(TOP_ORFS),$(FLOW_ROOT)/flow/figeac_bf/clock_eco.tcl $(FLOW_ROOT)/flow/common/clock_balance.tcl))

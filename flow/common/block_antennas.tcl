@@ -1,8 +1,8 @@
-# antenna diodes at the edges of the hardened blocks, before global routing of the top: the
-# abstract of a hardened block carries no antenna values, so the router's antenna check sees
-# neither the gates behind a block's inputs nor the block's drivers. Each block input gets an
-# sg13g2_antennanp beside its pin, and each gate that a block output drives gets one beside it;
-# detailed placement then legalizes them and global_connect joins their supplies.
+# antenna diodes at the edges of the hardened blocks, at the top once its global route and timing
+# repair are done (post_grt.tcl): the abstract of a hardened block gives its pins' gate and
+# diffusion areas but not the wires behind them, so each block input gets an sg13g2_antennanp
+# beside its pin, and each gate that a block output drives gets one beside it; detailed placement
+# then legalizes them and global_connect joins their supplies.
 # the flow sources this inside a procedure: what add_diode shares lives in ::block_antennas
 namespace eval ::block_antennas {}
 set block [ord::get_db_block]

@@ -10,6 +10,7 @@ source [file join [file dirname [info script]] clock_taps.tcl]
 read_db $::env(ECO_SOURCE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] via_rc.tcl]
+source [file join [file dirname [info script]] antenna_margin.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -100,8 +100,14 @@ export POST_CTS_TCL = $(FIGEAC_ROOT)/flow/common/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 
 # global route, routing and the final report: the technology LEF's via resistance (via_rc.tcl)
-# for the repairs and the extraction; antenna diodes at the slices' edges
+# for the repairs and the extraction; antenna diodes at the slices' edges after the global route's
+# timing repair (post_grt.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(FIGEAC_ROOT)/flow/common/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FIGEAC_ROOT)/flow/common/post_grt.tcl
+# antenna repair at global route, detailed route and the ECO inserts diodes from 90% of the rule's
+# ratio (antenna_margin.tcl), so that the kit's rule holds with headroom in sign-off's check
+export ANTENNA_RATIO_MARGIN = 10
+export PRE_DETAIL_ROUTE_TCL = $(FIGEAC_ROOT)/flow/common/antenna_margin.tcl
 export PRE_FINAL_REPORT_TCL = $(FIGEAC_ROOT)/flow/common/via_rc.tcl
 # the stock metrics reports take minutes a stage; sign-off and the project's scripts report instead
 export SKIP_REPORT_METRICS = 1
