@@ -10,10 +10,11 @@ SIGNOFF_CORES ?= 8
 .PHONY: ci ci-checks lock-bench figeac_bf-early-synth signoff
 
 # the whole sign-off: both levels routed to GDS, the slice's run, then the top's, then the project's
-# own checks on the final netlists and layouts, timed flat on sign-off's extraction of each level
-# (each level's run needs only that level's final stages, so that with make -j2 the slice's run goes
-# on beside the top's flow; SLICE_SIGNOFF_CORES keeps the two within the machine's cores; SIGNOFF_ARGS
-# passes --record, which writes the runs' figures to runs/signoff.csv)
+# own checks on the final netlists and layouts, timed flat on sign-off's extraction of each level.
+# Each level's run needs only that level's stages, so with make -j2 the slice's run goes on beside
+# the top's flow, while ORFS and the own checks still run one step at a time. SLICE_SIGNOFF_CORES
+# keeps the two within the machine's cores, and SIGNOFF_ARGS passes --record, which writes the
+# runs' figures to runs/signoff.csv.
 SIGNOFF_SPEF = build/signoff/$(1)/parasitics/$(2).spef
 SLICE_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
 .PHONY: signoff-bf_slice signoff-figeac_bf
@@ -24,8 +25,8 @@ signoff-figeac_bf: figeac_bf-eco
 	signoff run signoff/figeac_bf.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff: signoff-bf_slice signoff-figeac_bf
-	$(MAKE) check-floorplan
-	$(MAKE) own-checks \
+	$(MAKE) -j1 check-floorplan
+	$(MAKE) -j1 own-checks \
 	  TOP_SPEF_SLOW=$(call SIGNOFF_SPEF,figeac_bf,slow_1p08V_125C) TOP_SPEF_FAST=$(call SIGNOFF_SPEF,figeac_bf,fast_1p32V_m40C) \
 	  SLICE_SPEF_SLOW=$(call SIGNOFF_SPEF,bf_slice,slow_1p08V_125C) SLICE_SPEF_FAST=$(call SIGNOFF_SPEF,bf_slice,fast_1p32V_m40C)
 

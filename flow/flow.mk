@@ -9,7 +9,7 @@ include $(FLOW_ROOT)/flow/outline.mk
 SLICE_RTL ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(FLOW_ROOT)/rtl/slice/*.sv))
 TOP_RTL ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(FLOW_ROOT)/rtl/top/*.sv))
 
-FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) \
+FLOW_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) \
   FIGEAC_ROOT=$(FLOW_ROOT) SLICE_RTL="$(SLICE_RTL)" TOP_RTL="$(TOP_RTL)"
 SLICE_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/bf_slice/config.mk
 TOP_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/figeac_bf/config.mk
