@@ -217,3 +217,8 @@ not one of the project's checks and is not kept in the repository. It flags 7 ga
 
 Two lie above the 220 that is usually let stand, both inside the ``frame_buf`` SRAM where top nets meet its input
 pins. Diodes at those pins, as the flow puts at the slice edges, would be the remedy; it is not made.
+
+The deck of this probe was a modified copy of the kit's, so its figures are no check of the project and judge nothing
+here. It is not run again. The project's antenna figures are sign-off's antenna check on the kit's own rule. The
+remedy taken instead is headroom in the flow's own repair: from the clean run on, every ``repair_antennas`` of both
+levels inserts diodes from 90% of the rule's ratio (physical flow, section "Antennas").
