@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 8
 -include model/model.mk
 -include flow/flow.mk
 -include scripts/scripts.mk
+-include scripts/handoff.mk
 
 .PHONY: ci ci-checks lock-bench figeac_bf-early-synth signoff
 
