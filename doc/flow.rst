@@ -46,6 +46,9 @@ after its step has finished and is never written by hand.
      - both levels to their ECO variant, ``signoff run`` of each level (``signoff-bf_slice`` needs only the slice, so
        with ``make -j2`` it runs beside the top's flow), then the project's own checks (``scripts/scripts.mk``, target
        ``own-checks``) on sign-off's extraction of each level
+   * - ``handoff`` (``scripts/handoff.mk``)
+     - the views for chip integration in ``build/handoff`` from the final databases and sign-off's outputs, as listed
+       in the chip integration notes, section "Hand-off files"
    * - ``ci-flow``, ``ci-flow-bad``
      - slice through placement, then the CI checks and the floorplan check of the slice; the CI checks fed constraints
        that name a missing port, which must fail
@@ -370,11 +373,14 @@ global route and the final report.
 Antennas
 --------
 
-Every antenna repair of the flow (global route, detailed route, ECO) inserts diodes wherever a net reaches 90% of the
-rule's ratio (``ANTENNA_RATIO_MARGIN`` = 10, ``flow/common/antenna_margin.tcl``), so that the kit's rule holds with
-headroom where sign-off's extraction differs from the router's. ORFS calls ``repair_antennas`` without a margin and
-has no setting for one, so the hook wraps the command once per session. ``check_antennas`` still counts faults against
-the rule itself.
+Every antenna repair of the flow (global route, detailed route, ECO) is given a ratio margin of 10%
+(``ANTENNA_RATIO_MARGIN``, ``flow/common/antenna_margin.tcl``). ORFS calls ``repair_antennas`` without a margin and has
+no setting for one, so the hook wraps the command once per session. ``check_antennas`` still counts faults against the
+rule itself. Note that OpenROAD applies the margin to the partial ratios only, and the kit's rules on the metal layers
+are cumulative ratios (200, or more with a diode), so the margin reaches the via rules alone. On the clean run's
+slice, ``repair_antennas -ratio_margin 10`` found no net to repair while 15 gates stood between 90% and 99.8% of the
+cumulative limit. Headroom on the cumulative ratio needs diodes of the project's own, which the flow does not place
+yet.
 
 The slice abstract gives each signal pin the gate area of the cells that its net feeds inside the slice
 (``ANTENNAGATEAREA``) and the diffusion of its driver and diodes (``ANTENNADIFFAREA``), summed from the cells' LEFs by
