@@ -37,6 +37,10 @@ foreach group {top_to_slice slice_to_top inside_slices top} {
       report_checks -path_group $group -path_delay $delay -format full_clock_expanded -fields {slew cap fanout}
     } else {
       puts "RESULT $line"
+      # FLAT_PATHS=1 prints every group's worst path too, for the run records
+      if {[info exists ::env(FLAT_PATHS)] && $::env(FLAT_PATHS)} {
+        report_checks -path_group $group -path_delay $delay -format full -digits 3
+      }
     }
   }
 }

@@ -88,6 +88,6 @@ own-checks: fourstate fourstate-bad scan-shift scan-shift-bad flat-timing flat-t
 .PHONY: pictures
 pictures:
 	$${PYTHON_EXE:?PYTHON_EXE is not set} scripts/gds_picture.py $(SCRIPTS_RESULTS)/bf_slice/eco/6_final.gds \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/bf_slice_r3_routed.png 1200
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/bf_slice_c2_routed.png 1200
 	$${PYTHON_EXE} scripts/gds_picture.py $(TOP_GDS) $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
-	  runs/figeac_bf_t2_routed.png 1600
+	  runs/figeac_bf_c2_routed.png 1600
