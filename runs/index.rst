@@ -3,7 +3,7 @@ Runs
 
 Every run below was made with ``make`` from the commit named, on 4 to 8 threads (R3, T1, R4 and T2: see their records
 for the stage stamps that were written again, and for T2's route stage, resumed by hand after a repeated global
-route). Slack at placement is from
+route; C1 and C2 wrote every stamp by ``make``). Slack at placement is from
 ``scripts/placed_slack.tcl`` on the placed database: wires estimated from placement, ideal clocks, both corners, 5%
 derates and the specification's uncertainties. Hold at placement is before any hold repair. Area is the placement
 report's design area (cells and SRAMs) and its utilization of the core. Top figures rest on the abstract and timing
@@ -144,3 +144,28 @@ views of the placed slice, so they are estimates, and they time the top's own re
      - 0 (router and sign-off)
      - 16,606,319 (cells and macros)
      - ``r4_t2_second_pass.rst``
+   * - C1
+     - both
+     - 4f32e06
+     - ``make signoff`` from an empty build folder: slice sign-off PASS (the same databases as R4); top sign-off
+       failed the electrical check (two pins of a tie net at 2.898 ns slew, limit 2.507) and was stopped there;
+       stage times in the record
+     - slice +0.585 (sign-off)
+     - 0.00
+     - slice +0.066 (sign-off, fast)
+     - 0
+     - 0 (router)
+     - slice 2,007,858, 52.17%
+     - ``c1_c2_clean_run.rst``
+   * - C2
+     - both
+     - 993a699
+     - ``make signoff`` from a fresh clone on C1's build folder (top from placement on, both sign-off runs, own
+       checks): SIGNOFF PASS at both levels with the outline goals, every own check passes; 7,675 s of wall time
+     - slice +0.585, top +0.419 (sign-off, views); flat +0.016
+     - 0.00
+     - slice +0.066, top +0.049 (sign-off, fast); flat +0.007
+     - 0 (global route of both levels)
+     - 0 (router and sign-off)
+     - slice 2,007,858, 52.17%; top 16,607,151 (cells and macros)
+     - ``c1_c2_clean_run.rst``, ``c2_flat_timing.rst``
