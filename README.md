@@ -49,6 +49,17 @@ same `make signoff` ran on C2's final netlists and sign-off's extraction.
 | power | on the workload | 23.5 mW a slice, 104.0 mW the block (typical, estimate) | both sign-off runs (power) | closed |
 | cells | 18,000 a slice, 12,000 top (plan) | slice 46,859 synthesized cells; top 22,778 placed cells | both sign-off runs | over the plan, inside the sign-off size bar |
 
+Clock tree per slice instance and flat, from `make clock-report` in C2 (func, flat over both levels on sign-off's
+extraction; insertion and skew of an instance count from its own clock pin; hold buffers as a share of cell area):
+
+| instance | insertion slow / fast (ns) | skew slow / fast (ns) | hold buffers |
+|---|---|---|---|
+| `u_slice0` | 2.457 / 1.098 | 0.446 / 0.193 | 2.8% |
+| `u_slice1` | 2.469 / 1.103 | 0.446 / 0.193 | 2.8% |
+| `u_slice2` | 2.462 / 1.100 | 0.446 / 0.193 | 2.8% |
+| `u_slice3` | 2.478 / 1.108 | 0.446 / 0.193 | 2.8% |
+| flat, `clk` from the port | 4.398 / 1.995 | 0.616 / 0.317 | 3.2% (top cells) |
+
 ## Release 1.0
 
 Release 1.0 is the design of commit 993a699 with the databases of run C2. `signoff run --release` was run at both
