@@ -377,8 +377,8 @@ Every antenna repair of the flow (global route, detailed route, ECO) is given a 
 (``ANTENNA_RATIO_MARGIN``, ``flow/common/antenna_margin.tcl``). ORFS calls ``repair_antennas`` without a margin and has
 no setting for one, so the hook wraps the command once per session. ``check_antennas`` still counts faults against the
 rule itself. Note that OpenROAD applies the margin to the partial ratios only, and the kit's rules on the metal layers
-are cumulative ratios (200, or more with a diode), so the margin reaches the via rules alone. On the clean run's
-slice, ``repair_antennas -ratio_margin 10`` found no net to repair while 15 gates stood between 90% and 99.8% of the
+are cumulative ratios (200, or more with a diode), so the margin reaches the via rules alone. On run C2's
+slice, ``repair_antennas -ratio_margin 10`` found no net to repair while 14 gate pins stood between 90% and 99.8% of the
 cumulative limit. Headroom on the cumulative ratio needs diodes of the project's own, which the flow does not place
 yet.
 

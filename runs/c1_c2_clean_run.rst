@@ -79,6 +79,13 @@ C2 reran the top's placement, tree, routing and ECO and both sign-off runs. Both
    figures: ... power_mw=103.99 ... setup_slack_ns=0.41861 hold_slack_ns=0.048742 ...
    SIGNOFF PASS figeac_bf: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+The top differs from T2 in three inputs: the slice abstract carries antenna data, the diodes at the slice edges go in
+after the global route's hold repair (which now keeps 296 buffers), and the retiming registers' tie cells move with
+them. Placement from the global-placement hook on, the tree and the routing therefore differ, and so do the figures
+below and in the clock report (flat insertion 4.481 to 4.398 ns, flat skew 0.603 to 0.616 ns, top hold buffers 2.9%
+to 3.2%, flat timing setup +0.108 to +0.016 ns and hold +0.031 to +0.007 ns). No cause beyond these three was
+traced for any single figure.
+
 Both runs wrote ``runs/signoff.csv`` (``--record``). The slice's figures are R4's. The top's moved against T2 as
 below, all within what the record check allows. The worst top hold is now an output hold (``scan_out[17]`` from its
 retiming register at the fast corner), whose register sits at the channel mouth with its tie cell beside it.

@@ -65,7 +65,7 @@ extraction; insertion and skew of an instance count from its own clock pin; hold
 Release 1.0 is the design of commit 993a699 with the databases of run C2. `signoff run --release` was run at both
 levels on those databases: the slice from a clone of 4e19cad, whose slice RTL, flow, bench and constraints are those
 of 993a699 (`SIGNOFF PASS bf_slice: 30 passed`), and the top from a clone of 0f4f810, which adds C2's figures in
-`runs/signoff.csv` to 993a699 (RELTOPLINE). The records are
+`runs/signoff.csv` to 993a699 (`SIGNOFF PASS figeac_bf: 31 passed`). The records are
 `runs/c1_c2_clean_run.rst` and `runs/release_1_0.rst`. The views for chip integration come from `make handoff`, and
 the chip integration notes (`doc/integration.rst`) give their use, with tables generated from C2's databases. The
 commit is tagged `v1.0`.
