@@ -39,8 +39,9 @@ no slice net stood where the new antenna margin acts (see "Antennas" below). Its
    figures: ... setup_slack_ns=0.58465 hold_slack_ns=0.065914 ...
    SIGNOFF PASS bf_slice: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The lock was compared in the working checkout instead, where the locked limits lie beside it (``signoff run --only lock`` at both levels, 2 of 2 items
-each, and ``signoff lock``: LOCK PASS). A link beside the clean clone gave the later runs their lock.
+The lock was compared in the working checkout instead, where the locked limits lie beside it (``signoff run --only
+lock`` at both levels, 2 of 2 items each, and ``signoff lock``: LOCK PASS). A link beside the clean clone gave the
+later runs their lock.
 
 The top's sign-off failed one check:
 
