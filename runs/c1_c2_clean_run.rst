@@ -50,9 +50,8 @@ The top's sign-off failed one check:
    FAIL  electrical   15 of 19 items passed
          fail slew/func/slow_1p08V_125C: 2 pins over; worst ANTENNA_48/A 2.898 ns (at most 2.507),
               slice_scan_out_q[6]$_DFF_P_/RESET_B 2.898 ns (at most 2.507)
-         (the same two pins at typ 2.591 ns, and in shift)
 
-The net is the tie-high of a retiming register's reset pin. Global placement puts each of the 32 retiming
+The same two pins failed at the typical corner (2.591 ns) and in shift. The net is the tie-high of a retiming register's reset pin. Global placement puts each of the 32 retiming
 registers' tie cells near the register, and the top's global-placement hook then moves the registers to the channel
 mouths without them. The tie nets ran 1.8 to 4.6 mm (``slice_scan_in[11]``: 4,636 um from its tie cell), and T2
 already read 2.394 ns on ``slice_scan_out_q[7]``. In C1 the router's antenna repair put a diode on such a net, which
@@ -88,8 +87,7 @@ to 3.2%, flat timing setup +0.108 to +0.016 ns and hold +0.031 to +0.007 ns). No
 traced for any single figure.
 
 Both runs wrote ``runs/signoff.csv`` (``--record``). The slice's figures are R4's. The top's moved against T2 as
-below, all within what the record check allows. The worst top hold is now an output hold (``scan_out[17]`` from its
-retiming register at the fast corner), whose register sits at the channel mouth with its tie cell beside it.
+below. The worst top hold is now an output hold (``scan_out[17]`` from its retiming register at the fast corner).
 
 .. list-table::
    :header-rows: 1
