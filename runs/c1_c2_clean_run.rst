@@ -51,9 +51,9 @@ The top's sign-off failed one check:
          fail slew/func/slow_1p08V_125C: 2 pins over; worst ANTENNA_48/A 2.898 ns (at most 2.507),
               slice_scan_out_q[6]$_DFF_P_/RESET_B 2.898 ns (at most 2.507)
 
-The same two pins failed at the typical corner (2.591 ns) and in shift. The net is the tie-high of a retiming register's reset pin. Global placement puts each of the 32 retiming
-registers' tie cells near the register, and the top's global-placement hook then moves the registers to the channel
-mouths without them. The tie nets ran 1.8 to 4.6 mm (``slice_scan_in[11]``: 4,636 um from its tie cell), and T2
+The same two pins failed at the typical corner (2.591 ns) and in shift. The net is the tie-high of a retiming
+register's reset pin. Global placement puts each of the 32 retiming registers' tie cells near the register, and the
+top's global-placement hook then moves the registers to the channel mouths without them. The tie nets ran 1.8 to 4.6 mm (``slice_scan_in[11]``: 4,636 um from its tie cell), and T2
 already read 2.394 ns on ``slice_scan_out_q[7]``. In C1 the router's antenna repair put a diode on such a net, which
 took its slew over the limit. The hook now moves each register's tie cells with it (993a699): ``retiming: 32
 registers moved to the channel mouths, 32 tie cells with them``. C1's top sign-off was stopped after this finding.
