@@ -375,12 +375,20 @@ Antennas
 
 Every antenna repair of the flow (global route, detailed route, ECO) is given a ratio margin of 10%
 (``ANTENNA_RATIO_MARGIN``, ``flow/common/antenna_margin.tcl``). ORFS calls ``repair_antennas`` without a margin and has
-no setting for one, so the hook wraps the command once per session. ``check_antennas`` still counts faults against the
-rule itself. Note that OpenROAD applies the margin to the partial ratios only, and the kit's rules on the metal layers
-are cumulative ratios (200, or more with a diode), so the margin reaches the via rules alone. On run C2's
-slice, ``repair_antennas -ratio_margin 10`` found no net to repair while 14 gate pins stood between 90% and 99.8% of the
-cumulative limit. Headroom on the cumulative ratio needs diodes of the project's own, which the flow does not place
-yet.
+no setting for one, so the hook wraps the command once per session. OpenROAD's ``-ratio_margin`` lowers the partial
+ratios only (the via rules' 20), while the kit's rules on the metal layers are cumulative ratios (200, or 3,200 and more
+where the net's driver or diodes have 0.16 um2 of diffusion or more). For the length of each repair the wrapper
+therefore also lowers every routing layer's cumulative area ratio in the database's technology to 90% (200 to 180),
+and sets the kit's figure back before anything is checked or written. ``check_antennas`` still counts faults against
+the rule itself. The diffusion-dependent limits are left as the kit has them: the database sets them only as a whole
+table and gives none back to read.
+
+On run C2's slice, ``repair_antennas -ratio_margin 10`` alone had found no net to repair while 14 gate pins stood
+between 90% and 99.8% of the cumulative limit. A trial of the wrapper on C2's routed slice (before fill) found 13 nets
+above 90% of the cumulative ratio and inserted 16 diodes; counted on the same wires with the diodes joined, no net
+stood above 90% and none over the rule (the trial's route of the changed nets was stopped unfinished, since it ran
+without the flow's routing settings). The post-route repair of ORFS's ``detail_route.tcl`` is followed by a route of the changed nets there; the ECO
+repairs to the margin after its own route, up to three rounds of diodes and route, until the repair finds nothing.
 
 The slice abstract gives each signal pin the gate area of the cells that its net feeds inside the slice
 (``ANTENNAGATEAREA``) and the diffusion of its driver and diodes (``ANTENNADIFFAREA``), summed from the cells' LEFs by

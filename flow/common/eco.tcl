@@ -145,10 +145,15 @@ global_route -end_incremental
 source $::env(FASTROUTE_TCL)
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-# rerouted nets can break the antenna rules again: diodes and another route, up to three rounds
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  puts "eco: antenna repair, round $round"
-  repair_antennas
+# rerouted nets can break the antenna rules again, or come within the repair's margin of them
+# (antenna_margin.tcl): diodes and another route, up to three rounds, until the repair finds
+# nothing more to mend
+for {set round 1} {$round <= 3} {incr round} {
+  set diodes [repair_antennas]
+  puts "eco: antenna repair, round $round: $diodes"
+  if {!$diodes} {
+    break
+  }
   detailed_route {*}$route_args
 }
 # what the diodes could not mend is left to sign-off's antenna check, which fails on it
