@@ -33,9 +33,11 @@ after its step has finished and is never written by hand.
        (``flow/common/eco.tcl``), then the final report and GDS of the variant ``eco``, which is the slice's result, in
        the steps ``bf_slice-eco-extract``, ``-eco-edit`` and the last one
    * - ``bf_slice-views``
-     - ``build/flow/views``: LEF and Liberty for slow, fast and typical of the final slice, one session a corner, from
-       an SDC without the port drivers, and the mean clock arrival at its registers for the top's clock balance
-       (``SLICE_VIEW_SOURCE=placed`` writes them from the placed slice instead, as CI does)
+     - ``build/flow/views``: LEF and Liberty for slow, fast and typical of the final slice, one session a corner, on
+       sign-off's extraction of the final slice for that corner (``signoff run --only parasitics``: maximum RC at
+       slow, minimum at fast), from an SDC without the port drivers, and the mean clock arrival at its registers for
+       the top's clock balance (``SLICE_VIEW_SOURCE=placed`` writes them from the placed slice instead, with wires
+       estimated from placement, as CI does)
    * - ``figeac_bf-synth``, ``figeac_bf-floorplan``, ``figeac_bf-place``
      - the same for the top, on the slice views
    * - ``figeac_bf-grt``
@@ -77,7 +79,7 @@ later one.
    * - slice ``eco``
      - ``eco.tcl``, ``clock_taps.tcl``, ``via_rc.tcl``, ``antenna_margin.tcl``
    * - ``bf_slice-views``
-     - ``abstract.tcl`` and ``SLICE_VIEW_SOURCE``
+     - ``abstract.tcl``, ``lef_antennas.tcl`` and ``SLICE_VIEW_SOURCE``
    * - top ``synth``
      - the slice views' hash, ``rtl/common/*.sv``, ``rtl/top/*.sv``, the outline, ``flow/figeac_bf/config.mk``,
        ``figeac_bf.sdc``
@@ -392,7 +394,7 @@ repairs to the margin after its own route, up to three rounds of diodes and rout
 
 The slice abstract gives each signal pin the gate area of the cells that its net feeds inside the slice
 (``ANTENNAGATEAREA``) and the diffusion of its driver and diodes (``ANTENNADIFFAREA``), summed from the cells' LEFs by
-``abstract.tcl``. The wires inside the slice are not given as partial metal areas. ``test_mode`` reaches no cell inside
+``lef_antennas.tcl``, which the top's hand-off abstract uses too. The wires inside the slice are not given as partial metal areas. ``test_mode`` reaches no cell inside
 the slice and has no antenna data.
 
 At the top, once global routing and its timing repair are done (``flow/common/post_grt.tcl``), each slice input gets an
@@ -413,8 +415,8 @@ gives a buffer to every input port whose net meets a cell other than a buffer, a
 another cell (setup repair removes port buffers where it gains by it; where the output's net has loads inside the
 level as well, the new buffer drives the port alone and those loads stay on the driver's net, since a buffer inserted
 on the whole net took them along and left two antenna faults in the first ECO of run R3), legalizes, destroys the wires of every net whose cells were added, resized or moved, closes the
-incremental route, routes those nets in detail, repairs antennas with diodes and routes again (up to three rounds,
-and leaves what remains to sign-off's antenna check), fills and writes ``6_1_fill.odb`` of the variant ``eco``, whose
+incremental route, routes those nets in detail, inserts diodes wherever a net stands above 90% of an antenna ratio
+(section "Antennas") and routes again, up to three rounds, leaving any fault that remains to sign-off's antenna check, fills and writes ``6_1_fill.odb`` of the variant ``eco``, whose
 final report and GDS follow as usual. In the slice, before the skew and timing repair, every register whose clock
 arrives more than ``ECO_SKEW_TARGET`` (0.44 ns) ahead of the latest gets a buffer on its clock pin. The top sets the
 target beyond any arrival, so that nothing is trimmed there: its registers are balanced against the slices, and a
@@ -432,6 +434,13 @@ clock net with a register, gate or macro clock pin over 160 ps at the slow corne
 typical corner, about 186 ps at the slow one) has its loads grouped by place, each group within 150 um of its first
 load: the group nearest the driver stays, and each other group gets a copy of the driver at its centre. Halving such
 a net instead left 213 ps at one pin on the trial ECO of T1's database, whose loads lay 1.2 mm apart.
+
+The slice's timing views for the top are written on sign-off's extraction of the final slice as well, one corner a
+session (stage ``bf_slice-views``): sign-off times slow with the maximum RC and fast with the minimum, and the flow's
+own final extraction is nominal RC at every corner. Written on that nominal extraction, as up to run C2, the fast view
+of C2's slice had its hold checks at the inputs up to 36 ps lower and its clock-to-output times up to 31 ps higher than
+on sign-off's fast extraction, which hides that much hold at the top, and the slow view's mean register arrival was
+32 ps early (2.166 ns against 2.198 ns); the typical views were the same.
 
 Checks
 ------

@@ -130,12 +130,17 @@ SLICE_VIEW_VARIANT = eco
 endif
 
 $(FLOW_STAMPS)/bf_slice-views.hash: $(FLOW_STAMPS)/bf_slice-$(SLICE_VIEW_STAGE).hash flow-force
-	$(call hash_inputs,$< $(FLOW_ROOT)/flow/common/abstract.tcl,$(SLICE_VIEW_SOURCE))
+	$(call hash_inputs,$< $(addprefix $(FLOW_ROOT)/flow/common/,abstract.tcl lef_antennas.tcl),$(SLICE_VIEW_SOURCE))
 
+# the routed slice's views read sign-off's extraction of the final slice, one corner a session:
+# maximum RC at slow, minimum at fast, as sign-off and the flat timing see the slice
 $(FLOW_STAMPS)/bf_slice-views: $(FLOW_STAMPS)/bf_slice-views.hash $(FLOW_STAMPS)/bf_slice-$(SLICE_VIEW_STAGE)
+ifneq ($(SLICE_VIEW_SOURCE),placed)
+	signoff run signoff/bf_slice.toml --only parasitics --out $(FLOW_BUILD)/views_extraction
+endif
 	for corner in slow fast typ; do \
 	  $(SLICE_ORFS) FLOW_VARIANT=$(SLICE_VIEW_VARIANT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
-	    RUN_LOG_NAME_STEM=abstract_$$corner \
+	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_SPEF_DIR=$(FLOW_BUILD)/views_extraction/parasitics \
 	    CORNERS=$$corner ABSTRACT_DIR=$(FLOW_BUILD)/views ABSTRACT_SOURCE=$(SLICE_VIEW_DB) || exit 1; \
 	done
 	touch $@

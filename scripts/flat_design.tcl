@@ -1,17 +1,19 @@
 # the flat design of figeac_bf for flat_timing.tcl and clock_report.tcl: each input is an
-# environment variable, and the flow's result is its default. The netlists are those that sign-off
-# exports from each level's final database, which keep the antenna diodes: the flow's 6_final.v
-# leaves out physical-only cells, and the SPEF runs many nets through a diode's pin, so that with it
-# the timer dropped those nodes (3,200 'net not found' warnings) and 84 drivers lost part of their
-# network (run T2)
-set results build/flow/results/ihp-sg13g2
+# environment variable, whose default is what sign-off wrote from the final databases. The netlists
+# are those that sign-off exports, which keep the antenna diodes: the flow's 6_final.v leaves out
+# physical-only cells, and the SPEF runs many nets through a diode's pin, so that with it the timer
+# dropped those nodes (3,200 'net not found' warnings) and 84 drivers lost part of their network
+# (run T2). The parasitics are sign-off's extraction of each level for each corner: maximum RC at
+# slow and minimum RC at fast (the flow's own 6_final.spef is nominal RC, and read at slow it gave
+# the top 0.52 ns more setup slack on one 10 ns path of run C2)
+set extraction build/signoff/%s/parasitics/%s.spef
 set flat_inputs [list \
   TOP_NETLIST build/signoff/figeac_bf/layout/final.v \
   SLICE_NETLIST build/signoff/bf_slice/layout/final.v \
-  TOP_SPEF_SLOW $results/figeac_bf/eco/6_final.spef \
-  TOP_SPEF_FAST $results/figeac_bf/eco/6_final.spef \
-  SLICE_SPEF_SLOW $results/bf_slice/eco/6_final.spef \
-  SLICE_SPEF_FAST $results/bf_slice/eco/6_final.spef \
+  TOP_SPEF_SLOW [format $extraction figeac_bf slow_1p08V_125C] \
+  TOP_SPEF_FAST [format $extraction figeac_bf fast_1p32V_m40C] \
+  SLICE_SPEF_SLOW [format $extraction bf_slice slow_1p08V_125C] \
+  SLICE_SPEF_FAST [format $extraction bf_slice fast_1p32V_m40C] \
   TOP_SDC flow/figeac_bf/figeac_bf.sdc]
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 
@@ -95,7 +97,13 @@ proc read_flat_design {mode corner} {
     }
   }
 
-  read_liberty $ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+  # the cells' Liberty that the flow and sign-off read, the platform's: the kit's libs.ref revision
+  # has input capacitance ranges, whose upper end the timer takes for setup, and with it the top's
+  # worst flat path of run C2 read +0.016 ns where sign-off read +0.419 ns
+  if {![info exists ::env(FLOW_HOME)]} {
+    error "FLOW_HOME is not set"
+  }
+  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_view.lib
   foreach size {2048x64 256x64 256x16} {
     read_liberty $ref/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_view.lib
   }

@@ -122,6 +122,7 @@ $(HANDOFF)/bf_slice/bf_slice_budgets.txt: $(HANDOFF_STAMPS)/bf_slice_budgets.txt
 
 $(eval $(call handoff_hash,$(HANDOFF)/figeac_bf/figeac_bf.lef,$(FLOW_RESULTS)/figeac_bf/eco/6_final.odb \
   $(HANDOFF_VIEWS)/bf_slice.lef $(HANDOFF_SIGNOFF)/figeac_bf/layout/final.v $(HANDOFF_SCRIPTS)/abstract.tcl \
+  $(FLOW_ROOT)/flow/common/lef_antennas.tcl \
   $(HANDOFF_SCRIPTS)/lef_antenna.py))
 $(HANDOFF)/figeac_bf/figeac_bf.lef: $(HANDOFF_STAMPS)/figeac_bf.lef.hash
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(HANDOFF_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=handoff_abstract \
