@@ -195,18 +195,24 @@ puts [format "clock_eco: retiming registers from %.3f to %.3f ns" [tcl::mathfunc
 
 # clock-pin slew: sign-off allows 150 ps at the typical corner at the clock pins of registers, gates
 # and macros, about 186 ps at the slow one (run T1: 163.7 ps typical and 202 ps slow at the same
-# pin). A clock net with such a pin over 160 ps at the slow corner has its loads grouped by place
-# (each group within 150 um of its first load, the loads taken from the driver outwards): the group
-# nearest the driver stays, and every other group gets a copy of the driver at its centre, fed
-# from the driver's input net. The tree's drivers are sg13g2_buf_16 already, and on T1 the loads of
-# one such net lay 1.2 mm apart, so that halving the net left a long wire (trial 2 on T1's
-# database: 213 ps at the slow corner after halving)
+# pin). A net with such a pin over 160 ps at the slow corner (rise or fall) has its loads grouped by
+# place (each group within 150 um of its first load, the loads taken from the driver outwards): the
+# group nearest the driver stays, and every other group gets a copy of the driver at its centre,
+# fed from the driver's input net. Where even the nearest group lies more than 150 um from the
+# driver, it gets a copy too and the driver goes. The tree's drivers are sg13g2_buf_16 already, and
+# on T1 the loads of one such net lay 1.2 mm apart, so that halving the net left a long wire (trial
+# 2 on T1's database: 213 ps at the slow corner after halving). Nets are found by their clock pins,
+# not by their signal type: the global route's repair buffers long clock wires, and the nets behind
+# those buffers are typed as signals (run C3: a buffer 800 um from the two APB registers that it
+# clocked, 203 ps at the typical corner in sign-off, not seen by the ECO, which then took clock nets
+# only).
 set slow_limit 0.160
 set group_reach [expr {150 * [$block getDbUnitsPerMicron]}]
 set copies 0
+set removed_drivers 0
 set left {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+  if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set worst 0.0
@@ -222,7 +228,7 @@ foreach net [$block getNets] {
       continue
     }
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set slew [get_property $pin slew_max_rise]
+    set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew ne "INF" && $slew > $worst} {
       set worst $slew
     }
@@ -232,7 +238,7 @@ foreach net [$block getNets] {
   }
   set inst [$driver getInst]
   set master [$inst getMaster]
-  if {![string match sg13g2_buf_* [$master getName]] || [llength $loads] < 2 || [$net getBTerms] ne ""} {
+  if {![string match sg13g2_buf_* [$master getName]] || [$net getBTerms] ne ""} {
     lappend left [format "%s (%s, %.0f ps)" [$net getName] [$master getName] [expr {$worst * 1000}]]
     continue
   }
@@ -243,6 +249,7 @@ foreach net [$block getNets] {
     lappend by_distance [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
   }
   set by_distance [lsort -integer -index 0 $by_distance]
+  set nearest [lindex $by_distance 0 0]
   set groups {}
   while {[llength $by_distance] > 0} {
     lassign [lindex $by_distance 0] distance first fx fy
@@ -258,11 +265,13 @@ foreach net [$block getNets] {
     lappend groups $group
     set by_distance $rest
   }
-  if {[llength $groups] < 2} {
+  # the nearest group stays on the driver where it lies within reach of it
+  set keep [expr {$nearest <= $group_reach}]
+  if {$keep && [llength $groups] < 2} {
     lappend left [format "%s (%s, %.0f ps, loads within 150 um)" [$net getName] [$master getName] [expr {$worst * 1000}]]
     continue
   }
-  foreach group [lrange $groups 1 end] {
+  foreach group [lrange $groups $keep end] {
     set sx 0
     set sy 0
     foreach entry $group {
@@ -282,14 +291,28 @@ foreach net [$block getNets] {
     $copy setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
     $copy setPlacementStatus PLACED
   }
-  # the net keeps only its nearest group: its wire goes, and the ECO routes it again
+  # the net keeps only its nearest group, or nothing: its wire goes, and the ECO routes it again
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  puts [format "clock_eco: %s (%.0f ps at the slow corner): %d loads in %d groups, %d copies of %s" [$net getName] \
-    [expr {$worst * 1000}] [llength $loads] [llength $groups] [expr {[llength $groups] - 1}] [$inst getName]]
+  set net_name [$net getName]
+  set driver_name [$inst getName]
+  if {!$keep} {
+    # every load is on a copy now: the driver and its net go; the copies' input net, whose wire
+    # led to the driver, is routed again
+    set input_net [[$inst findITerm A] getNet]
+    if {[$input_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$input_net getWire]
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed_drivers
+  }
+  puts [format "clock_eco: %s (%.0f ps at the slow corner): %d loads in %d groups, %d copies of %s%s" $net_name \
+    [expr {$worst * 1000}] [llength $loads] [llength $groups] [expr {[llength $groups] - $keep}] $driver_name \
+    [expr {$keep ? "" : [format ", which goes (nearest load %.0f um away)" [ord::dbu_to_microns $nearest]]}]]
 }
 if {$copies > 0} {
   eco_clock_refresh
 }
-puts "clock_eco: $copies copies of clock drivers for slew; over 160 ps at the slow corner and left: [llength $left] [join $left {, }]"
+puts "clock_eco: $copies copies of clock drivers for slew, $removed_drivers drivers replaced; over 160 ps at the slow corner and left: [llength $left] [join $left {, }]"
