@@ -24,6 +24,33 @@ proc eco_clock_refresh {} {
   read_signoff_spef
 }
 
+# while this script runs, legalization moves only the cells that the ECO has added or resized: every
+# cell that stands as it stood when the ECO began (eco.tcl's ::before) is held FIRM around each
+# detailed_placement, its own and those of clock_balance.tcl. In run C3 a copy placed on a buffer
+# pushed that buffer one row aside, and the ECO routed the buffer's 800 um clock net to two APB
+# registers again: 91 ps at the typical corner before, 203 ps in sign-off after (limit 150).
+proc ::eco_clock_hold_legalize {args} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set name [$inst getName]
+    if {[dict exists $::before $name]
+        && [dict get $::before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  set failed [catch {::eco_clock_kit_legalize {*}$args} result options]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  return -options $options $result
+}
+rename ::detailed_placement ::eco_clock_kit_legalize
+rename ::eco_clock_hold_legalize ::detailed_placement
+
 # the cell at the head of the chain that feeds iterm: the first cell upstream whose input pin A is
 # on stop_net
 proc clock_head_of {iterm stop_net} {
@@ -201,11 +228,7 @@ puts [format "clock_eco: retiming registers from %.3f to %.3f ns" [tcl::mathfunc
 # fed from the driver's input net. Where even the nearest group lies more than 150 um from the
 # driver, it gets a copy too and the driver goes. The tree's drivers are sg13g2_buf_16 already, and
 # on T1 the loads of one such net lay 1.2 mm apart, so that halving the net left a long wire (trial
-# 2 on T1's database: 213 ps at the slow corner after halving). Nets are found by their clock pins,
-# not by their signal type: the global route's repair buffers long clock wires, and the nets behind
-# those buffers are typed as signals (run C3: a buffer 800 um from the two APB registers that it
-# clocked, 203 ps at the typical corner in sign-off, not seen by the ECO, which then took clock nets
-# only).
+# 2 on T1's database: 213 ps at the slow corner after halving). Nets are found by their clock pins.
 set slow_limit 0.160
 set group_reach [expr {150 * [$block getDbUnitsPerMicron]}]
 set copies 0
@@ -316,3 +339,7 @@ if {$copies > 0} {
   eco_clock_refresh
 }
 puts "clock_eco: $copies copies of clock drivers for slew, $removed_drivers drivers replaced; over 160 ps at the slow corner and left: [llength $left] [join $left {, }]"
+
+# legalization as the flow has it again
+rename ::detailed_placement ""
+rename ::eco_clock_kit_legalize ::detailed_placement
