@@ -1,13 +1,13 @@
 Physical flow
 =============
 
-Both levels are built with OpenROAD-flow-scripts (ORFS) from ``$FLOW_HOME``, driven by ``flow/flow.mk`` and configured by
-``flow/bf_slice/config.mk`` and ``flow/figeac_bf/config.mk``. The project's own Tcl runs inside the ORFS stages as hooks:
-floorplan, power grid, scan, placement repair, clock tree, antenna diodes, the timing ECO and the views of the slice.
-The slice is taken to GDS first: synthesis, floorplan, placement, clock tree, routing, then a timing ECO on sign-off's
-own extraction. Its timing views and abstract, written from that final database one corner a session, stand in for the
-four instances while the top is synthesized, placed, clocked, routed and given its own ECO. Everything is written below
-``build/flow`` (the ORFS work home).
+Both levels are built with OpenROAD-flow-scripts (ORFS) from ``$FLOW_HOME``, driven by ``flow/flow.mk`` and configured
+by ``flow/bf_slice/config.mk`` and ``flow/figeac_bf/config.mk``. The project's own Tcl runs inside the ORFS stages as
+hooks: floorplan, power grid, scan, placement repair, clock tree, antenna diodes, the timing ECO and the views of the
+slice. The slice is taken to GDS first: synthesis, floorplan, placement, clock tree, routing, then a timing ECO on
+sign-off's own extraction. Its timing views and abstract, written from that final database one corner a session, stand
+in for the four instances while the top is synthesized, placed, clocked, routed and given its own ECO. Everything is
+written below ``build/flow`` (the ORFS work home).
 
 Make targets
 ------------
@@ -123,8 +123,8 @@ none, so the shift paths get hold repair as well.
      - 50 ns
 
 Both levels use 0.34 ns of setup and 0.05 ns of hold uncertainty, 5% early and late derates on cell and net delays,
-``sg13g2_buf_4`` as the driver of every input and 20 fF on every output. Port delays count from the mean clock arrival at
-the registers (``at_mean_arrival``), with a minimum of 0 ns everywhere.
+``sg13g2_buf_4`` as the driver of every input and 20 fF on every output. Port delays count from the mean clock arrival
+at the registers (``at_mean_arrival``), with a minimum of 0 ns everywhere.
 
 .. list-table:: Top port budgets in func (maximum, each way)
    :header-rows: 1
@@ -156,8 +156,8 @@ what the slices' views ask at their pins. In shift every port of both levels has
 
 ``rst_n`` and ``presetn`` are asynchronous in func and reach only the reset synchronizers there. Each has a
 ``set_max_delay -ignore_clock_latency`` of one ``clk`` period (11.428 ns) and a hold false path. Every crossing between
-``clk`` and ``pclk`` has the same bound in both directions and in both modes, because ``cdc`` holds its data stable while
-a request is up.
+``clk`` and ``pclk`` has the same bound in both directions and in both modes, because ``cdc`` holds its data stable
+while a request is up.
 
 Slice budgets
 ~~~~~~~~~~~~~
@@ -200,9 +200,9 @@ die follows from the slice:
 * height = 2 x 1,820 + row channel (40) + 2 x 18.9 margin = 3,717.8 um, rounded up to 3,720 um
 
 The notch starts at x = 0.6 W = 3,990 um and y = 0.55 H = 2,046 um. ``u_slice0`` ends at the notch's west edge, which
-leaves about 1,800 um for the top logic west of it, and the strip between ``u_slice3`` and the notch is about 206 um high.
-Positions are snapped to the 0.48 um site and the 3.78 um row, so the channels come out at 39.6 um (between south-row
-slices) and 39.7 um (between the rows).
+leaves about 1,800 um for the top logic west of it, and the strip between ``u_slice3`` and the notch is about 206 um
+high. Positions are snapped to the 0.48 um site and the 3.78 um row, so the channels come out at 39.6 um (between
+south-row slices) and 39.7 um (between the rows).
 
 .. list-table:: Macros
    :header-rows: 1
@@ -287,9 +287,9 @@ The rails reach TopMetal1 through via stacks. Metal5 is used over the SRAMs only
 stack within a few microns of a Metal5 line, which left the rails near every Metal5 stripe of a cell grid unconnected
 (PDN-0179). The top's TopMetal1 pitch is the distance between the centres of the two south-row channels (1,989.6 um)
 divided into 27, with the offset set so that a VDD/VSS pair sits in the middle of each channel and another in the
-corridor. The TopMetal2 offset puts a pair in the middle of the row channel, so the rows there and in the strip reach the
-straps. The straps join the slices' TopMetal1 pins by vias only. Where two TopMetal2 lines wider than 5 um run side by
-side for more than 50 um they must be 5 um apart (TM2.bR), which sets the spacing in each pair.
+corridor. The TopMetal2 offset puts a pair in the middle of the row channel, so the rows there and in the strip reach
+the straps. The straps join the slices' TopMetal1 pins by vias only. Where two TopMetal2 lines wider than 5 um run side
+by side for more than 50 um they must be 5 um apart (TM2.bR), which sets the spacing in each pair.
 
 The abstract of the slice keeps its obstructions on Metal1 to Metal5. Its TopMetal1 obstruction is removed because the
 slice uses TopMetal1 for its supply pins alone, and the top then places its own obstruction over each slice.
@@ -303,10 +303,10 @@ retiming registers of the slice chains are left plain because they already sit o
 and the slice pins and between the slice pins and ``scan_out[5+]``.
 
 After global placement (``flow/common/scan_stitch.tcl``) the registers of each clock are ordered by a serpentine over
-bands as tall as their mean spacing and cut into chains of equal length: four on ``clk`` in the slice (bits 0 to 3), four
-on ``clk`` (bits 0 to 3) and one on ``pclk`` (bit 4) at the top. A chain never ends on a register whose data come from
-another clock, a port or a constant (a synchronizer's first stage). Port buffers stay on the scan ports. At the top the
-retiming registers are first moved to their channel mouth, and detailed placement gives them sites there. Global
+bands as tall as their mean spacing and cut into chains of equal length: four on ``clk`` in the slice (bits 0 to 3),
+four on ``clk`` (bits 0 to 3) and one on ``pclk`` (bit 4) at the top. A chain never ends on a register whose data come
+from another clock, a port or a constant (a synchronizer's first stage). Port buffers stay on the scan ports. At the top
+the retiming registers are first moved to their channel mouth, and detailed placement gives them sites there. Global
 placement is not timing-driven (``GPL_TIMING_DRIVEN`` = 0) because the chains exist only after it.
 
 Placement ends with a setup repair on the legal placement (``flow/common/place_repair.tcl``): wires estimated from
@@ -387,15 +387,19 @@ table and gives none back to read.
 
 On run C2's slice, ``repair_antennas -ratio_margin 10`` alone had found no net to repair while 14 gate pins stood
 between 90% and 99.8% of the cumulative limit. A trial of the wrapper on C2's routed slice (before fill) found 13 nets
-above 90% of the cumulative ratio and inserted 16 diodes; counted on the same wires with the diodes joined, no net
-stood above 90% and none over the rule (the trial's route of the changed nets was stopped unfinished, since it ran
-without the flow's routing settings). The post-route repair of ORFS's ``detail_route.tcl`` is followed by a route of the changed nets there; the ECO
-repairs to the margin after its own route, up to three rounds of diodes and route, until the repair finds nothing.
+above 90% of the cumulative ratio and inserted 16 diodes; counted on the same wires with the diodes joined, no net stood
+above 90% and none over the rule (the trial's route of the changed nets was stopped unfinished, since it ran without the
+flow's routing settings). The post-route repair of ORFS's ``detail_route.tcl`` is followed by a route of the changed
+nets there; the ECO repairs to the margin after its own route, in up to three rounds of diodes and route. The loop is
+meant to end when a round inserts no diode, but ``repair_antennas`` returns the number of diodes inserted in the session
+so far, not in the call, so once the first round has inserted one the ECO goes all three rounds (run C3's top: 16, then
+1, then 1 diode; the slice's first round inserted none and ended the loop). The count is to be taken as a difference
+when the ECO stage is next changed.
 
 The slice abstract gives each signal pin the gate area of the cells that its net feeds inside the slice
 (``ANTENNAGATEAREA``) and the diffusion of its driver and diodes (``ANTENNADIFFAREA``), summed from the cells' LEFs by
-``lef_antennas.tcl``, which the top's hand-off abstract uses too. The wires inside the slice are not given as partial metal areas. ``test_mode`` reaches no cell inside
-the slice and has no antenna data.
+``lef_antennas.tcl``, which the top's hand-off abstract uses too. The wires inside the slice are not given as partial
+metal areas. ``test_mode`` reaches no cell inside the slice and has no antenna data.
 
 At the top, once global routing and its timing repair are done (``flow/common/post_grt.tcl``), each slice input gets an
 ``sg13g2_antennanp`` just outside the slice edge at its pin and each gate that a slice output drives gets one beside it
@@ -408,20 +412,21 @@ in place before the repair, run T2's global route spent 25 of its 30 minutes wit
 Timing ECO
 ----------
 
-The flow's own extraction and sign-off's differ (R1: 0.68 ns on the worst setup path), so each level ends with an ECO
-on sign-off's extraction (``flow/common/eco.tcl``). It reads the routed base variant and sign-off's SPEF of each corner,
-removes the fillers, opens an incremental global route, repairs design rules, setup and hold with 30 ps of margin,
-gives a buffer to every input port whose net meets a cell other than a buffer, and to every output port driven by
-another cell (setup repair removes port buffers where it gains by it; where the output's net has loads inside the
-level as well, the new buffer drives the port alone and those loads stay on the driver's net, since a buffer inserted
-on the whole net took them along and left two antenna faults in the first ECO of run R3), legalizes, destroys the wires of every net whose cells were added, resized or moved, closes the
-incremental route, routes those nets in detail, inserts diodes wherever a net stands above 90% of an antenna ratio
-(section "Antennas") and routes again, up to three rounds, leaving any fault that remains to sign-off's antenna check, fills and writes ``6_1_fill.odb`` of the variant ``eco``, whose
-final report and GDS follow as usual. In the slice, before the skew and timing repair, every register whose clock
-arrives more than ``ECO_SKEW_TARGET`` (0.44 ns) ahead of the latest gets a buffer on its clock pin. The top sets the
-target beyond any arrival, so that nothing is trimmed there: its registers are balanced against the slices, and a
-trim towards the latest top register broke that balance in the first ECO of run T1 (2,088 buffers, hold -0.33 ns on
-slice-to-beam paths, 346 clock pins over the slew limit).
+The flow's own extraction and sign-off's differ (R1: 0.68 ns on the worst setup path), so each level ends with an ECO on
+sign-off's extraction (``flow/common/eco.tcl``). It reads the routed base variant and sign-off's SPEF of each corner,
+removes the fillers, opens an incremental global route, repairs design rules, setup and hold with 30 ps of margin, gives
+a buffer to every input port whose net meets a cell other than a buffer, and to every output port driven by another cell
+(setup repair removes port buffers where it gains by it; where the output's net has loads inside the level as well, the
+new buffer drives the port alone and those loads stay on the driver's net, since a buffer inserted on the whole net took
+them along and left two antenna faults in the first ECO of run R3), legalizes, destroys the wires of every net whose
+cells were added, resized or moved, closes the incremental route, routes those nets in detail, inserts diodes wherever a
+net stands above 90% of an antenna ratio (section "Antennas") and routes again, up to three rounds, leaving any fault
+that remains to sign-off's antenna check, fills and writes ``6_1_fill.odb`` of the variant ``eco``, whose final report
+and GDS follow as usual. In the slice, before the skew and timing repair, every register whose clock arrives more than
+``ECO_SKEW_TARGET`` (0.44 ns) ahead of the latest gets a buffer on its clock pin. The top sets the target beyond any
+arrival, so that nothing is trimmed there: its registers are balanced against the slices, and a trim towards the latest
+top register broke that balance in the first ECO of run T1 (2,088 buffers, hold -0.33 ns on slice-to-beam paths, 346
+clock pins over the slew limit).
 
 Instead the top's configuration names ``flow/figeac_bf/clock_eco.tcl`` (``ECO_CLOCK_TCL``), which ``eco.tcl`` sources
 after its design repair. It measures the tree's balancing steps again on sign-off's extraction and mends them with
@@ -447,10 +452,10 @@ Checks
 
 ``scripts/check_floorplan.tcl`` holds a placed level to ``flow/LEVEL/floorplan_targets.tcl``: utilization against 52% in
 the slice, macro orientations and edges, pin edges by interface, the channel widths against 40 um, the notch (blockage,
-obstructions, no rows, cells or supply wires), rows kept from macros, every scan chain traced from its ``scan_in`` to its
-``scan_out`` on one clock and with ``SCE`` from ``scan_en``, the slice chains through their retiming registers, and the
-routing layers. ``tests/cases/check_floorplan/slice_top_layer.args`` gives the slice a top routing layer of TopMetal1;
-``make check-floorplan-bad`` passes only if the check then fails on the routing item.
+obstructions, no rows, cells or supply wires), rows kept from macros, every scan chain traced from its ``scan_in`` to
+its ``scan_out`` on one clock and with ``SCE`` from ``scan_en``, the slice chains through their retiming registers, and
+the routing layers. ``tests/cases/check_floorplan/slice_top_layer.args`` gives the slice a top routing layer of
+TopMetal1; ``make check-floorplan-bad`` passes only if the check then fails on the routing item.
 
 Status
 ------

@@ -3,7 +3,7 @@ Runs
 
 Every run below was made with ``make`` from the commit named, on 4 to 8 threads (R3, T1, R4 and T2: see their records
 for the stage stamps that were written again, and for T2's route stage, resumed by hand after a repeated global
-route; C1 and C2 wrote every stamp by ``make``). Slack at placement is from
+route; C1 to C6 wrote every stamp by ``make``). Slack at placement is from
 ``scripts/placed_slack.tcl`` on the placed database: wires estimated from placement, ideal clocks, both corners, 5%
 derates and the specification's uncertainties. Hold at placement is before any hold repair. Area is the placement
 report's design area (cells and SRAMs) and its utilization of the core. Top figures rest on the abstract and timing
@@ -169,3 +169,26 @@ views of the placed slice, so they are estimates, and they time the top's own re
      - 0 (router and sign-off)
      - slice 2,007,858, 52.17%; top 16,607,151 (cells and macros)
      - ``c1_c2_clean_run.rst``, ``c2_flat_timing.rst``
+   * - C3
+     - both
+     - e9d17ff
+     - ``make signoff`` from a fresh clone with an empty build folder: both levels to GDS (1 h 44 min); slice SIGNOFF
+       PASS; top FAIL clocks (two clock pins at 202.69 ps, limit 150), its run then killed for memory
+     - slice +0.577 (sign-off); top: slack 39 of 39 pass, figure not written
+     - 0.00
+     - slice +0.068 (sign-off, fast)
+     - 0 (global route of both levels)
+     - 0 (router); slice DRC passes, top's not finished
+     - slice 2,007,984, 52.17% (cells and macros)
+     - ``c3_c6_clean_runs.rst``
+   * - C4
+     - ``figeac_bf``
+     - e3e4c39
+     - C3's build, the top's ECO run again; ``signoff run --only clocks`` and ``--only slack,electrical,antenna``
+     - top +0.816 (sign-off); flat +0.577 (inside the slices), top +0.816
+     - 0.00
+     - top +0.063 (sign-off); flat +0.063
+     - (C3's)
+     - (not run)
+     - (C3's slice)
+     - ``c3_c6_clean_runs.rst``

@@ -84,10 +84,11 @@ report-figures-bad:
 own-checks: fourstate fourstate-bad scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report \
   clock-report-bad tm2-spacing tm2-spacing-bad report-figures report-figures-bad
 
-# pictures of the routed levels for runs/ (generated; the run names are those of runs/index.rst)
+# pictures of the routed levels for runs/ (generated; PICTURE_RUN is the run's name in runs/index.rst)
+PICTURE_RUN ?= c3
 .PHONY: pictures
 pictures:
 	$${PYTHON_EXE:?PYTHON_EXE is not set} scripts/gds_picture.py $(SCRIPTS_RESULTS)/bf_slice/eco/6_final.gds \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/bf_slice_c2_routed.png 1200
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/bf_slice_$(PICTURE_RUN)_routed.png 1200
 	$${PYTHON_EXE} scripts/gds_picture.py $(TOP_GDS) $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
-	  runs/figeac_bf_c2_routed.png 1600
+	  runs/figeac_bf_$(PICTURE_RUN)_routed.png 1600

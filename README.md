@@ -76,11 +76,12 @@ own checks listed above.
 Open at this release:
 - Antenna headroom. The flow's repair margin (10%) does not reach the cumulative ratios that bind on the kit's metal
   layers, because OpenROAD applies it to partial ratios only. Sign-off's antenna check passes at both levels, but a
-  probe found 14 gate pins in the slice and 44 at the top between 90% and 99.8% of the cumulative limit. Diodes of
-  the project's own at those gates, in the ECO, are the remedy and are not made.
+  probe found 14 gate pins in the slice and 44 at the top between 90% and 99.8% of the cumulative limit. (Mended
+  after this release in 6340d10, see below.)
 - Flat timing has little left at the top: +0.016 ns setup on `u_beam.stage1_x[27]` to `u_beam.high_ri[23]` (sign-off,
   timing the same path against the slices' views, reads +0.419 ns) and +0.007 ns hold from `beam_ready` at the fast
-  corner.
+  corner. (Traced after this release: flat timing read the kit's newer Liberty revision, whose input capacitance
+  ranges make it slower; on the flow's and sign-off's Liberty the same run reads +0.419 ns.)
 - C2 is not a run from an empty build folder (see above). The whole rebuild from an empty folder ended in C1's top
   slew failure, which 993a699 fixed.
 - The top bench takes 53 s over its runs, over the 40 s guidance; no run repeats work that could go without a check.
@@ -88,6 +89,25 @@ Open at this release:
   `runs/m1_mutants.rst`, reasoned and not proved.
 - `mask_in` and `stft_in` repeat about 68 lines of framing logic.
 - No locked limit was found to misstate the requirements. `signoff/pending` is empty.
+
+## After release 1.0
+
+Since 993a699 the flow has changed in four commits (record `runs/c3_c6_clean_runs.rst`): the antenna repair's 10%
+margin now reaches the cumulative ratios (6340d10); the slice's timing views read sign-off's extraction of the final
+slice, one corner a session, flat timing reads the cell Liberty that the flow and sign-off read, and both abstracts
+share one antenna annotation (e9d17ff); the top's clock ECO replaces drivers far from their loads (cea7b7f) and holds
+every unchanged cell in place while its new cells are legalized (e3e4c39).
+
+- Run C3, `make signoff` from a fresh clone of e9d17ff with an empty build folder: both levels built to GDS, slice
+  SIGNOFF PASS (29 passed; `--release` 30 passed), top FAIL clocks: two APB register clock pins at 202.69 ps against
+  150 ps (typical), after the ECO had moved their clock buffer one row and routed its 800 um net again. The antenna
+  probe found no net above 90% of the cumulative ratio at either level (C2: 14 in the slice, 41 at the top).
+- Run C4, the top's ECO run again on C3's build with e3e4c39: clocks 16 of 16, slack 39 of 39 (setup +0.816 ns,
+  hold +0.063 ns), electrical and antenna pass (`signoff run --only`, not a whole run).
+- Run C6, `make signoff` from a fresh clone of e3e4c39 with an empty build folder, was running when this was written:
+  its flow had built both levels to GDS and its slice sign-off had passed (29 passed, the same figures as C3's).
+
+The targets table above is C2's until C6 has finished; the figures of C3, C4 and C6 are in the record.
 
 ## Test command
 
