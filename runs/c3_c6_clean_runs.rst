@@ -27,8 +27,7 @@ Each run is ``make -k -j2 signoff NUM_CORES=8 SIGNOFF_CORES=8 SLICE_SIGNOFF_CORE
    * - C6
      - e3e4c39
      - the whole ``make signoff`` from an empty folder
-     - under way when this record was written: both levels to GDS (1 h 43 min), slice SIGNOFF PASS, the top's
-       sign-off running
+     - both levels to GDS in 1 h 43 min; SIGNOFF PASS at both levels with the outline goals; every own check passes
 
 Commits
 -------
@@ -49,6 +48,8 @@ Commits
        all its loads (after C3; its diagnosis was wrong, see below)
    * - e3e4c39
      - the top's clock ECO holds every unchanged cell in place while its new cells are legalized (after C4)
+   * - 8068fc6
+     - after C6: ``clock_report.tcl`` writes each session's SDC into the run's work folder
 
 C3
 --
@@ -100,10 +101,92 @@ inside the slices (fast).
 C6
 --
 
-C6 built both levels to their final GDS in 1 h 43 min from an empty folder, at e3e4c39. Its slice is C3's: the slice
-sign-off gave the same verdict and figures (``SIGNOFF PASS bf_slice: 29 passed``, setup +0.57699 ns, hold +0.067844
-ns, power 23.546 mW). The top's sign-off had passed clocks (16 of 16), slack (39 of 39), electrical and antenna when
-this record was written; its DRC, LVS and the own checks were still running.
+C6 built both levels to their final GDS in 1 h 43 min from an empty folder, at e3e4c39, ran both sign-off runs
+(``SIGNOFF_ARGS=--record``; the slice's beside the top's flow, the top's after it) and then every own check, with no
+failure and no stamp written by hand. Its slice is C3's: the slice sign-off gave the same verdict and figures.
+
+.. code-block:: text
+
+   PASS  goals        2 of 2 items passed          (bench_bin_cycles 2890, die_area_um2 3.913e+06)
+   figures: ... power_mw=23.546 ... setup_slack_ns=0.57699 hold_slack_ns=0.067844 ...
+   SIGNOFF PASS bf_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   PASS  clocks       16 of 16 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed, 3316 s
+   PASS  lvs          12 of 12 items passed
+   figures: ... power_mw=103.87 ... setup_slack_ns=0.81622 hold_slack_ns=0.062851 ...
+   SIGNOFF PASS figeac_bf: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+   check_floorplan bf_slice: all passed
+   check_floorplan figeac_bf: all passed            (channels 39.8 um, limit 40.0)
+   fourstate_sim: PASS bf_slice, PASS figeac_bf     (RTL and final netlists)
+   scan_shift: PASS bf_slice, 4 chains
+   scan_shift: PASS figeac_bf, 21 chains
+   func  slow setup inside_slices    0.577 ns
+   func  slow setup top              0.816 ns  (u_dispatch.done_valid[1] to u_dispatch.done_sent[0])
+   func  fast hold  top              0.063 ns  (u_dispatch.g_config[3].value[6] to u_stft_in.state[0], SCD)
+   func  fast hold  inside_slices    0.068 ns
+   flat_timing: PASS
+   func  slow clk insertion from the port, worst              4.387  limit 5.1
+   func  slow clk skew, flat over 29388 registers             0.610  limit 0.7
+   func  slow u_slice3 insertion from its clock pin, worst    2.437  limit 2.7
+   func  slow u_slice0 skew over 6631 registers               0.442  limit 0.5
+   func  slow top hold buffers, 15497 of 437380 um2           0.035  limit 0.10
+   clock_report: PASS
+   tm2_spacing: figeac_bf: 74 TopMetal2 polygons, 74 wider than 5.0 um
+   tm2_spacing: PASS figeac_bf
+   RESULT figeac_bf ir_drop_pct 0.054 (at most 1.5)
+   RESULT bf_slice utilisation_pct 52.173 (at least 51.0, at most 53.0)
+   report_figures: PASS
+
+Each own check also failed on its bad input, as it must. Figures against C2 (the slice changed by the antenna
+repair's margin alone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C2
+     - C6
+   * - slice setup / hold slack (ns)
+     - +0.585 / +0.066
+     - +0.577 / +0.068
+   * - top setup / hold slack (ns)
+     - +0.419 / +0.049
+     - +0.816 / +0.063
+   * - flat timing worst setup / hold (ns)
+     - +0.016 / +0.007 (kit's ``libs.ref`` Liberty)
+     - +0.577 / +0.063 (platform's Liberty)
+   * - top port skew ``clk`` / ``pclk`` (ns)
+     - 0.138 / 0.426
+     - 0.140 / 0.336
+   * - top clock-pin slew, typical (ps)
+     - 116.3
+     - 114.4
+   * - flat insertion / skew, slow (ns)
+     - 4.398 / 0.616
+     - 4.387 / 0.610
+   * - top hold buffers (share of cell area)
+     - 3.2%
+     - 3.5%
+   * - top placed cells, cell area (um2)
+     - 22,778, 435,391
+     - 22,925, 436,862
+   * - power on the workload (mW)
+     - 104.0
+     - 103.9
+
+The top's worst setup path moved from C2's ``u_beam`` path to a ``u_dispatch`` path. No single cause was traced for
+the top's figures beyond the changed slice views, the antenna diodes and the clock ECO's copies (41 copies, 9 far
+drivers replaced).
+
+After C6, in its clone: ``make handoff`` wrote the 21 hand-off files; ``make integration-tables`` first failed
+(``cannot write file build/scripts/clock_report/func_fast.sdc``: ``clock_report.tcl`` wrote its SDC to a fixed folder
+that only ``make clock-report`` makes, and the tables were run before it), was mended in 8068fc6 (the SDC goes to the
+run's work folder; the figures do not move) and then regenerated the chip integration notes' tables from C6.
+``make pictures PICTURE_RUN=c6`` drew ``bf_slice_c6_routed.png`` and ``figeac_bf_c6_routed.png``, and a flat timing
+run with ``FLAT_PATHS=1`` on the same inputs (the same RESULT lines as the own check's) gave ``c6_flat_timing.rst``.
 
 Antennas: headroom before and after
 -----------------------------------

@@ -192,3 +192,15 @@ views of the placed slice, so they are estimates, and they time the top's own re
      - (not run)
      - (C3's slice)
      - ``c3_c6_clean_runs.rst``
+   * - C6
+     - both
+     - e3e4c39
+     - ``make signoff`` from a fresh clone with an empty build folder: both levels to GDS (1 h 43 min), SIGNOFF PASS at
+       both levels with the outline goals, every own check passes
+     - slice +0.577, top +0.816 (sign-off, views); flat +0.577
+     - 0.00
+     - slice +0.068, top +0.063 (sign-off, fast); flat +0.063
+     - 0 (global route of both levels)
+     - 0 (router and sign-off)
+     - slice 2,007,984, 52.17%; top 16,608,623 (cells and macros)
+     - ``c3_c6_clean_runs.rst``, ``c6_flat_timing.rst``

@@ -1,29 +1,29 @@
 name,figure,value
 bf_slice,bench_bin_cycles,2890
-bf_slice,cell_area_um2,931410
+bf_slice,cell_area_um2,931537
 bf_slice,core_area_um2,3.84874e+06
 bf_slice,die_area_um2,3.913e+06
 bf_slice,excepted_endpoints,0
 bf_slice,exceptions,1
-bf_slice,hold_slack_ns,0.065914
+bf_slice,hold_slack_ns,0.067844
 bf_slice,period_ns,11.428
-bf_slice,power_mw,23.5459
-bf_slice,setup_slack_ns,0.584649
+bf_slice,power_mw,23.5461
+bf_slice,setup_slack_ns,0.576988
 bf_slice,synth_cells,46859
 bf_slice,timed_endpoints,27908
-bf_slice,wire_length_um,2.39558e+06
+bf_slice,wire_length_um,2.39579e+06
 figeac_bf,bench_bin_cycles,2890
 figeac_bf,bench_cycles,188592
-figeac_bf,cell_area_um2,435391
+figeac_bf,cell_area_um2,436862
 figeac_bf,core_area_um2,2.43418e+07
 figeac_bf,die_area_um2,2.4738e+07
-figeac_bf,excepted_endpoints,944
+figeac_bf,excepted_endpoints,966
 figeac_bf,exceptions,7
-figeac_bf,hold_slack_ns,0.048742
+figeac_bf,hold_slack_ns,0.062851
 figeac_bf,max_delays_ns,11.428
 figeac_bf,period_ns,11.428
-figeac_bf,power_mw,103.986
-figeac_bf,setup_slack_ns,0.41861
+figeac_bf,power_mw,103.869
+figeac_bf,setup_slack_ns,0.816224
 figeac_bf,synth_cells,15363
-figeac_bf,timed_endpoints,13110
-figeac_bf,wire_length_um,2.44273e+06
+figeac_bf,timed_endpoints,13121
+figeac_bf,wire_length_um,2.43222e+06
