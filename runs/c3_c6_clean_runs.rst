@@ -103,7 +103,7 @@ C6
 
 C6 built both levels to their final GDS in 1 h 43 min from an empty folder, at e3e4c39, ran both sign-off runs
 (``SIGNOFF_ARGS=--record``; the slice's beside the top's flow, the top's after it) and then every own check, with no
-failure and no stamp written by hand. Its slice is C3's: the slice sign-off gave the same verdict and figures.
+failure and no stamp written by hand. Its slice sign-off gave the same verdict and figures as C3's.
 
 .. code-block:: text
 
@@ -202,7 +202,7 @@ back; the kit's deck was not run, and the count is OpenROAD's, not sign-off's):
 
    * - Level
      - C2
-     - C3
+     - C3 and C6
      - Diodes the repairs inserted in C3 (C2)
    * - ``bf_slice``
      - 14 nets
@@ -214,7 +214,8 @@ back; the kit's deck was not run, and the count is OpenROAD's, not sign-off's):
      - global route 64 and 139 at the slice edges, detailed route 78 in five rounds, ECO 18 in three rounds
        (C2 not counted)
 
-No net breaks the rule itself at either level in either run, and sign-off's antenna check passes at both levels in C3.
+No net breaks the rule itself at either level in any of these runs, and sign-off's antenna check passes at both
+levels in C3 and C6.
 The ECO's loop was meant to end when a round inserts no diode, but ``repair_antennas`` returns the session's count so
 far, so the top's ECO ran all three rounds (16, then 1, then 1 diode); the slice's first round inserted none.
 

@@ -105,8 +105,8 @@ release 1.0.
 - Run C6, `make signoff` from a fresh clone of e3e4c39 with an empty build folder: both levels built to GDS in
   1 h 43 min, `SIGNOFF PASS bf_slice: 29 passed` and `SIGNOFF PASS figeac_bf: 30 passed` with the outline goals, and
   every own check passed. The targets table above is C6's. `runs/signoff.csv` holds C6's figures (`--record`).
-- Antenna headroom: no net above 90% of the cumulative ratio at either level in C3 (C2: 14 in the slice, 41 at the
-  top), by OpenROAD's count on the final databases; C6's slice is C3's, and C6's top was not probed.
+- Antenna headroom: no net above 90% of the cumulative ratio at either level in C3 or C6 (C2: 14 in the slice, 41 at
+  the top), by OpenROAD's count on the final databases.
 
 Signed off: C6, both levels, every check of `signoff run` in func and shift at slow, typical and fast, and the project's
 own checks. `make handoff` and `make integration-tables` were run in C6's clone after it: 21 hand-off files, and the
