@@ -437,8 +437,12 @@ registers to the top's mean, where a late group loses the delay cell of its chai
 top's clock wire estimate, every other net keeps the extraction, and each round is measured before the next. Last, a
 clock net with a register, gate or macro clock pin over 160 ps at the slow corner (sign-off allows 150 ps at the
 typical corner, about 186 ps at the slow one) has its loads grouped by place, each group within 150 um of its first
-load: the group nearest the driver stays, and each other group gets a copy of the driver at its centre. Halving such
-a net instead left 213 ps at one pin on the trial ECO of T1's database, whose loads lay 1.2 mm apart.
+load: the group nearest the driver stays, and each other group gets a copy of the driver at its centre; where even the
+nearest group lies more than 150 um from the driver, it gets a copy too and the driver goes. Halving such a net
+instead left 213 ps at one pin on the trial ECO of T1's database, whose loads lay 1.2 mm apart. While the clock step
+runs, every legalization holds the cells that stand as they stood when the ECO began (``FIRM``), so that only added and
+resized cells move: in run C3 a copy placed on a repair buffer pushed that buffer one row aside, and the ECO then
+routed the buffer's 800 um clock net to two APB registers again, at 203 ps in sign-off against 91 ps before.
 
 The slice's timing views for the top are written on sign-off's extraction of the final slice as well, one corner a
 session (stage ``bf_slice-views``): sign-off times slow with the maximum RC and fast with the minimum, and the flow's
