@@ -137,10 +137,10 @@ judge [format "slice level hold buffers, %.0f of %.0f um2" $slice_hold $slice_to
   [expr {$slice_total > 0 ? $slice_hold / $slice_total : 1.0}] [dict get $limits hold_share]
 
 # clock-pin slew, where the SDC sets a clock-path limit; the tightest such limit applies to all
-# the session's SDC goes to the run's work folder, which flat_sessions made (FLAT_WORK or the default);
-# a fixed build/scripts/clock_report failed make integration-tables in a build where make
-# clock-report had not yet run (run C6)
-set written [expr {[info exists ::env(FLAT_WORK)] ? $::env(FLAT_WORK) : "build/scripts/clock_report"}]/${mode}_$corner.sdc
+# the session's SDC goes to the run's work folder, which flat_sessions made; a fixed
+# build/scripts/clock_report failed make integration-tables in a build where make clock-report had
+# not yet run (run C6)
+set written [flat_work [info script]]/${mode}_$corner.sdc
 write_sdc $written
 set handle [open $written]
 set clock_slew_limit {}

@@ -24,14 +24,22 @@ proc flat_input {name} {
   return [dict get $::flat_inputs $name]
 }
 
+# the run's work folder for its logs and files: FLAT_WORK keeps a bad-input run's apart from those of
+# the real one
+proc flat_work {script} {
+  if {[info exists ::env(FLAT_WORK)]} {
+    return $::env(FLAT_WORK)
+  }
+  return "build/scripts/[file rootname [file tail $script]]"
+}
+
 # one child session for each mode and corner, under a time limit; a session that crashes, times
 # out or stops before its last line fails the run
 proc flat_sessions {script} {
   set modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : "func shift"}]
   set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
   set limit [expr {[info exists ::env(TIMEOUT)] ? $::env(TIMEOUT) : 3600}]
-  # FLAT_WORK keeps a bad-input run's logs apart from those of the real one
-  set work [expr {[info exists ::env(FLAT_WORK)] ? $::env(FLAT_WORK) : "build/scripts/[file rootname [file tail $script]]"}]
+  set work [flat_work $script]
   file mkdir $work
   foreach {name default} $::flat_inputs {
     puts [format "%-16s %s" $name [flat_input $name]]

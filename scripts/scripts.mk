@@ -85,9 +85,9 @@ own-checks: fourstate fourstate-bad scan-shift scan-shift-bad flat-timing flat-t
   clock-report-bad tm2-spacing tm2-spacing-bad report-figures report-figures-bad
 
 # pictures of the routed levels for runs/ (generated; PICTURE_RUN is the run's name in runs/index.rst)
-PICTURE_RUN ?= c3
 .PHONY: pictures
 pictures:
+	@test -n "$(PICTURE_RUN)" || { echo "pictures: give PICTURE_RUN, the run's name"; exit 1; }
 	$${PYTHON_EXE:?PYTHON_EXE is not set} scripts/gds_picture.py $(SCRIPTS_RESULTS)/bf_slice/eco/6_final.gds \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/bf_slice_$(PICTURE_RUN)_routed.png 1200
 	$${PYTHON_EXE} scripts/gds_picture.py $(TOP_GDS) $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
