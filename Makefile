@@ -22,7 +22,7 @@ SLICE_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
 signoff-bf_slice: bf_slice-eco
 	signoff run signoff/bf_slice.toml -j $(SLICE_SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-signoff-figeac_bf: figeac_bf-eco
+signoff-figeac_bf: figeac_bf-eco power-sources
 	signoff run signoff/figeac_bf.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff: signoff-bf_slice signoff-figeac_bf

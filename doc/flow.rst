@@ -390,11 +390,10 @@ between 90% and 99.8% of the cumulative limit. A trial of the wrapper on C2's ro
 above 90% of the cumulative ratio and inserted 16 diodes; counted on the same wires with the diodes joined, no net stood
 above 90% and none over the rule (the trial's route of the changed nets was stopped unfinished, since it ran without the
 flow's routing settings). The post-route repair of ORFS's ``detail_route.tcl`` is followed by a route of the changed
-nets there; the ECO repairs to the margin after its own route, in up to three rounds of diodes and route. The loop is
-meant to end when a round inserts no diode, but ``repair_antennas`` returns the number of diodes inserted in the session
-so far, not in the call, so once the first round has inserted one the ECO goes all three rounds (run C3's top: 16, then
-1, then 1 diode; the slice's first round inserted none and ended the loop). The count is to be taken as a difference
-when the ECO stage is next changed.
+nets there; the ECO repairs to the margin after its own route, in up to three rounds of diodes and route, and stops
+after a round that inserts no diode. A round's diodes are counted in the database, as the antenna cells after the
+repair less those before it: ``repair_antennas`` returns a figure for the whole session, not for the call, so up to run
+C6 a loop on its value went all three rounds once the first had inserted a diode (run C3's top: 16, then 1, then 1).
 
 The slice abstract gives each signal pin the gate area of the cells that its net feeds inside the slice
 (``ANTENNAGATEAREA``) and the diffusion of its driver and diodes (``ANTENNADIFFAREA``), summed from the cells' LEFs by
@@ -439,10 +438,15 @@ clock net with a register, gate or macro clock pin over 160 ps at the slow corne
 typical corner, about 186 ps at the slow one) has its loads grouped by place, each group within 150 um of its first
 load: the group nearest the driver stays, and each other group gets a copy of the driver at its centre; where even the
 nearest group lies more than 150 um from the driver, it gets a copy too and the driver goes. Halving such a net
-instead left 213 ps at one pin on the trial ECO of T1's database, whose loads lay 1.2 mm apart. While the clock step
-runs, every legalization holds the cells that stand as they stood when the ECO began (``FIRM``), so that only added and
-resized cells move: in run C3 a copy placed on a repair buffer pushed that buffer one row aside, and the ECO then
-routed the buffer's 800 um clock net to two APB registers again, at 203 ps in sign-off against 91 ps before.
+instead left 213 ps at one pin on the trial ECO of T1's database, whose loads lay 1.2 mm apart.
+
+At both levels, every legalization of the ECO (its own, the skew trim's and the clock step's) holds the cells that
+stand as they stood when the ECO began, same master and same place, ``FIRM`` for its length and ``PLACED`` again after
+it, so that only added, resized and moved cells move and only their nets are routed again. One test, ``eco_unchanged``
+in ``eco.tcl``, serves both the hold and the choice of nets to route again. Up to run C6 only the top's clock step held
+cells so: in run C3 a clock driver's copy placed on a repair buffer pushed that buffer one row aside, and the ECO then
+routed the buffer's 800 um clock net to two APB registers again, at 203 ps in sign-off against 91 ps before. The ECO's
+log gives the number of cells held at each legalization and the number of cells of unchanged master that moved.
 
 The slice's timing views for the top are written on sign-off's extraction of the final slice as well, one corner a
 session (stage ``bf_slice-views``): sign-off times slow with the maximum RC and fast with the minimum, and the flow's

@@ -26,7 +26,8 @@ SLICE_REPORT ?= build/signoff/bf_slice/report.json
 TOP_REPORT ?= build/signoff/figeac_bf/report.json
 
 .PHONY: report-figures report-figures-bad fourstate fourstate-rtl fourstate-netlist fourstate-bad scan-shift scan-shift-bad \
-  flat-timing flat-timing-bad clock-report clock-report-bad tm2-spacing tm2-spacing-bad own-checks
+  flat-timing flat-timing-bad clock-report clock-report-bad tm2-spacing tm2-spacing-bad power-sources \
+  power-sources-bad own-checks
 
 # four-state reset check
 fourstate: fourstate-rtl fourstate-netlist
@@ -74,6 +75,26 @@ tm2-spacing-bad:
 	$${PYTHON_EXE} scripts/tm2_spacing.py $(SCRIPTS_BUILD)/tm2_good.gds
 	$(call expect_failure,$${PYTHON_EXE} scripts/tm2_spacing.py $(SCRIPTS_BUILD)/tm2_bad.gds,tm2_spacing_bad,3 TM2.bR violations)
 
+# feed points of the top's supply for sign-off's IR check: the committed signoff/figeac_bf.sources.toml
+# must be what scripts/power_sources.tcl finds in the routed top; the routed top without its special
+# wires (tests/cases/power_sources/strip_straps.tcl), a database without straps, must fail
+POWER_SOURCES := signoff/figeac_bf.sources.toml
+POWER_RUN := openroad -exit -no_init -no_splash -threads 1
+power-sources: figeac_bf-eco
+	@mkdir -p $(SCRIPTS_BUILD)
+	POWER_ODB=$(SCRIPTS_RESULTS)/figeac_bf/eco/6_final.odb POWER_OUT=$(SCRIPTS_BUILD)/figeac_bf.sources.toml \
+	  $(POWER_RUN) scripts/power_sources.tcl
+	@diff -u $(POWER_SOURCES) $(SCRIPTS_BUILD)/figeac_bf.sources.toml || { echo "power-sources: $(POWER_SOURCES)" \
+	  "differs from the routed top's straps: commit $(SCRIPTS_BUILD)/figeac_bf.sources.toml in its place"; exit 1; }
+	@echo "power-sources: $(POWER_SOURCES) is the routed top's"
+
+power-sources-bad:
+	@mkdir -p $(SCRIPTS_BUILD)
+	POWER_ODB=$(SCRIPTS_RESULTS)/figeac_bf/eco/6_final.odb STRIPPED_ODB=$(SCRIPTS_BUILD)/no_straps.odb \
+	  $(POWER_RUN) tests/cases/power_sources/strip_straps.tcl
+	$(call expect_failure,POWER_ODB=$(SCRIPTS_BUILD)/no_straps.odb POWER_OUT=$(SCRIPTS_BUILD)/bad.sources.toml $(POWER_RUN) scripts/power_sources.tcl,power_sources_bad,VDD has no strap on TopMetal2)
+	rm -f $(SCRIPTS_BUILD)/no_straps.odb
+
 # IR split and slice utilization from the whole sign-off runs of both levels
 report-figures:
 	python3 scripts/report_figures.py $(SLICE_REPORT) $(TOP_REPORT)
@@ -82,7 +103,7 @@ report-figures-bad:
 	$(call expect_failure,python3 scripts/report_figures.py tests/cases/report_figures/slice_over.json tests/cases/report_figures/top_good.json,report_figures_bad,FAIL bf_slice ir_drop_pct)
 
 own-checks: fourstate fourstate-bad scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report \
-  clock-report-bad tm2-spacing tm2-spacing-bad report-figures report-figures-bad
+  clock-report-bad tm2-spacing tm2-spacing-bad power-sources-bad report-figures report-figures-bad
 
 # pictures of the routed levels for runs/ (generated; PICTURE_RUN is the run's name in runs/index.rst)
 .PHONY: pictures

@@ -1,4 +1,4 @@
-include = "signoff/figeac_bf.limits.toml"
+include = ["signoff/figeac_bf.limits.toml", "signoff/figeac_bf.sources.toml"]
 design = "design.json"
 
 # the routed database is the flow's ECO variant (flow.mk, stage NAME-eco); the ECO itself reads

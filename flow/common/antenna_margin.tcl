@@ -46,7 +46,7 @@ if {[info commands ::antenna_margin_kit_repair] eq ""} {
     foreach {rule ratio} $rules {
       $rule setCAR [expr {$ratio * $scale}]
     }
-    set failed [catch {::antenna_margin_kit_repair -ratio_margin $::env(ANTENNA_RATIO_MARGIN) {*}$args} result options]
+    catch {::antenna_margin_kit_repair -ratio_margin $::env(ANTENNA_RATIO_MARGIN) {*}$args} result options
     foreach {rule ratio} $rules {
       $rule setCAR $ratio
     }

@@ -39,10 +39,39 @@ report_eco before
 
 # the cells before the repair, to find what it changed
 set block [ord::get_db_block]
-set before {}
+set ::before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set ::before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# a cell that stands as it stood when the ECO began: same master, same place
+proc ::eco_unchanged {inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $::before $name]
+    && [dict get $::before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
+}
+
+# every legalization of the ECO, its own and those of the scripts that it sources (clock_taps.tcl,
+# ECO_CLOCK_TCL), moves only the cells that the ECO has added, resized or moved: each unchanged
+# cell is held FIRM around detailed_placement and set back to PLACED after it. A legalization that
+# pushes an unchanged cell aside makes the ECO route that cell's nets again (run C3: a clock buffer
+# moved one row, and its 800 um clock net was routed again from 91 to 203 ps of slew).
+proc ::eco_hold_legalize {args} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [::eco_unchanged $inst]} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  catch {::eco_kit_legalize {*}$args} result options
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: legalization with [llength $held] unchanged cells held"
+  return -options $options $result
+}
+rename ::detailed_placement ::eco_kit_legalize
+rename ::eco_hold_legalize ::detailed_placement
 
 remove_fillers
 global_route -start_incremental
@@ -119,14 +148,20 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 check_placement
+# legalization as the kit has it again
+rename ::detailed_placement ""
+rename ::eco_kit_legalize ::detailed_placement
 
 # the nets of every new, resized or moved cell lose their wires and are routed again
 set touched {}
+set moved 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {[::eco_unchanged $inst]} {
     continue
+  }
+  set name [$inst getName]
+  if {[dict exists $::before $name] && [lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]} {
+    incr moved
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -140,17 +175,29 @@ foreach {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: [dict size $touched] nets to route again; $moved cells of the same master moved by legalization"
 global_route -end_incremental
 source $::env(FASTROUTE_TCL)
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 # rerouted nets can break the antenna rules again, or come within the repair's margin of them
-# (antenna_margin.tcl): diodes and another route, up to three rounds, until the repair finds
-# nothing more to mend
+# (antenna_margin.tcl): diodes and another route, up to three rounds, until a round adds no diode.
+# A round's diodes are counted in the database (antenna cells after less before): repair_antennas
+# returns the session's running count, so that its value stays above zero once one diode is in.
+proc ::eco_antenna_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      incr count
+    }
+  }
+  return $count
+}
 for {set round 1} {$round <= 3} {incr round} {
-  set diodes [repair_antennas]
-  puts "eco: antenna repair, round $round: $diodes"
+  set cells [::eco_antenna_cells]
+  set reported [repair_antennas]
+  set diodes [expr {[::eco_antenna_cells] - $cells}]
+  puts "eco: antenna repair, round $round: $diodes diodes added (repair_antennas returned $reported)"
   if {!$diodes} {
     break
   }

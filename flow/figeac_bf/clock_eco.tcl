@@ -24,32 +24,8 @@ proc eco_clock_refresh {} {
   read_signoff_spef
 }
 
-# while this script runs, legalization moves only the cells that the ECO has added or resized: every
-# cell that stands as it stood when the ECO began (eco.tcl's ::before) is held FIRM around each
-# detailed_placement, its own and those of clock_balance.tcl. In run C3 a copy placed on a buffer
-# pushed that buffer one row aside, and the ECO routed the buffer's 800 um clock net to two APB
-# registers again: 91 ps at the typical corner before, 203 ps in sign-off after (limit 150).
-proc ::eco_clock_hold_legalize {args} {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    set name [$inst getName]
-    if {[dict exists $::before $name]
-        && [dict get $::before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-    }
-  }
-  set failed [catch {::eco_clock_kit_legalize {*}$args} result options]
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  return -options $options $result
-}
-rename ::detailed_placement ::eco_clock_kit_legalize
-rename ::eco_clock_hold_legalize ::detailed_placement
+# eco.tcl holds every unchanged cell in place while it legalizes, in this script's legalizations
+# (eco_clock_refresh, clock_balance.tcl) as in its own: only added, resized and moved cells move
 
 # the cell at the head of the chain that feeds iterm: the first cell upstream whose input pin A is
 # on stop_net
@@ -339,7 +315,3 @@ if {$copies > 0} {
   eco_clock_refresh
 }
 puts "clock_eco: $copies copies of clock drivers for slew, $removed_drivers drivers replaced; over 160 ps at the slow corner and left: [llength $left] [join $left {, }]"
-
-# legalization as the flow has it again
-rename ::detailed_placement ""
-rename ::eco_clock_kit_legalize ::detailed_placement
