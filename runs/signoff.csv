@@ -5,13 +5,13 @@ bf_slice,core_area_um2,3.84874e+06
 bf_slice,die_area_um2,3.913e+06
 bf_slice,excepted_endpoints,0
 bf_slice,exceptions,1
-bf_slice,hold_slack_ns,0.067844
+bf_slice,hold_slack_ns,0.067864
 bf_slice,period_ns,11.428
-bf_slice,power_mw,23.5461
+bf_slice,power_mw,23.546
 bf_slice,setup_slack_ns,0.576988
 bf_slice,synth_cells,46859
 bf_slice,timed_endpoints,27908
-bf_slice,wire_length_um,2.39579e+06
+bf_slice,wire_length_um,2.3958e+06
 figeac_bf,bench_bin_cycles,2890
 figeac_bf,bench_cycles,188592
 figeac_bf,cell_area_um2,436862
