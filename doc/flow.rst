@@ -46,8 +46,9 @@ after its step has finished and is never written by hand.
      - as for the slice; the top's results are its variant ``eco``
    * - ``signoff`` (top-level Makefile)
      - both levels to their ECO variant, ``signoff run`` of each level (``signoff-bf_slice`` needs only the slice, so
-       with ``make -j2`` it runs beside the top's flow), then the project's own checks (``scripts/scripts.mk``, target
-       ``own-checks``) on sign-off's extraction of each level
+       with ``make -j2`` it runs beside the top's flow; ``signoff-figeac_bf`` first runs ``power-sources``, which
+       checks that the committed feed points of the top's IR check are the routed top's), then the project's own
+       checks (``scripts/scripts.mk``, target ``own-checks``) on sign-off's extraction of each level
    * - ``handoff`` (``scripts/handoff.mk``)
      - the views for chip integration in ``build/handoff`` from the final databases and sign-off's outputs, as listed
        in the chip integration notes, section "Hand-off files"

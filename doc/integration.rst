@@ -90,15 +90,27 @@ IR drop
 ~~~~~~~
 
 The static drop limit is 3% a rail for the block, shared 1.5% to the top grid and 1.5% inside a slice, because the
-drops of the two levels add. Sign-off measures each level with ideal supplies on its own pins: the TopMetal2 straps for
-the top and the TopMetal1 stripes for the slice.
+drops of the two levels add. Sign-off measures the top with the chip's feed points: a point on each strap at each end
+that the chip can reach, half a strap width in from the end (57 points a net: both ends of the 20 straps of the south
+part, the west end of the 17 straps of the north-west part). ``scripts/power_sources.tcl`` finds the straps in the
+routed top and writes them to ``signoff/figeac_bf.sources.toml``, which the top's sign-off configuration includes;
+``make power-sources`` fails where the committed list is not the routed top's. The drop along the straps is therefore
+in the top's figure; the worst point lies in ``u_slice0``, under the north-west straps, which are fed from the west
+only. The slice is measured with ideal supplies over its own TopMetal1 pins (28 stripes a net, each over the slice's
+whole height), since the slice is signed off apart from the top.
 
 .. include:: generated/ir_drop.rst
 
+What the slice's figure leaves out: inside the top, a slice's stripes take current only where the top's straps cross
+them, every 100 um along each stripe, so the drop along the stripes between two crossings adds to the slice's figure.
+A probe on run C6's databases fed the slice's stripes at those crossings alone (504 points a net, where the top's
+straps cross ``u_slice0`` in MX and ``u_slice1`` in R0, taken from the routed top) and ran sign-off's IR check of
+the slice with them: ``VDD`` 0.064% (0.768 and 0.769 mV) and ``VSS`` 0.036% (0.435 and 0.430 mV), against 0.063%
+(0.754 mV) and 0.035% (0.420 mV) over the whole stripes. The probe is not one of the project's checks, and it was not
+run again on the release's databases.
+
 The drops of the two levels are added for the block, and what remains of its limit is left to the chip. That share
-must cover the chip's own grid up to the strap ends and the drop along the straps themselves, which sign-off does not
-count because it holds every strap at the supply over its whole length. The figures are static, from the workload's
-average currents.
+must cover the chip's own grid up to the strap ends. The figures are static, from the workload's average currents.
 
 Clocks
 ------
@@ -265,7 +277,7 @@ Estimates
 The following figures are estimates, and the chip should treat them as such:
 
 * power, from zero-delay activity on one workload,
-* static IR drop, with ideal supplies over the whole length of each strap,
+* static IR drop, with ideal supplies at the strap ends (top) and over the slice's own supply pins (slice),
 * the timing views, which are written by ``write_timing_model`` from the block's final layout and sign-off's
   extraction, and abstract the paths inside the block to arcs at its pins (the slices inside them by their own views),
 * clock latencies and budgets at the slow and fast corners only, with 5% derates in place of a variation analysis.

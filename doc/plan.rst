@@ -329,12 +329,40 @@ Buffers that ABC inserts are removed at the floorplan and are counted apart.
      -
      - 12,000
 
-The slice is about twice the estimate. The arithmetic that the specification fixes costs more than the plan assumed:
-the block exponent of each covariance matrix, the per-row group exponents with their alignment shifters, the group
-normalization, and a covariance updater with multipliers of its own. One MAC lane already meets the cycle budget
-(``bin_cycles`` 2,890 at 16 iterations against 3,600) and a second lane would only add cells, so ``MAC_LANES`` is 1, the
-choice nearest 18,000 cells. Both levels stay within the size that the sign-off allows (1.5 times the locked
-ceiling).
+The first estimates were 18,000 cells a slice and 12,000 at the top, about 84,000 for the block. Measured, the slice
+is 2.6 times its estimate (46,965 against 18,000), the top logic 1.27 times (15,285 against 12,000), and the block
+about 203,000 cells (4 x 46,965 + 15,285), 2.4 times 84,000. The planned size of each level is now the measured one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Planned size (measured)
+     - Ratio
+   * - ``bf_slice``
+     - 18,000
+     - 47,000
+     - 2.6
+   * - ``figeac_bf`` top logic
+     - 12,000
+     - 15,300
+     - 1.27
+   * - block (four slices and the top)
+     - 84,000
+     - 203,000
+     - 2.4
+
+The arithmetic that the specification fixes costs more than the estimate assumed: the block exponent of each
+covariance matrix, the per-row group exponents with their alignment shifters, the group normalization, and a
+covariance updater with multipliers of its own. The lanes do not set this size. ``MAC_LANES`` counts the
+multiply-accumulate lanes of the engine, and one lane is its smallest setting: a slice without a lane has no datapath
+for the power iteration, and the engine is built for one lane (it stops elaboration for any other value). One lane
+meets the cycle budget (``bin_cycles`` 2,890 at 16 iterations against 3,600), and a second would only add cells. Both
+levels stay within the size that sign-off allows, 1.5 times the ceilings of the sign-off limits (36,000 cells a slice
+and 24,000 at the top, twice the first estimates). On the frozen RTL (run C6) sign-off's size check counts 37,529
+cells in the synthesized slice, buffers and ties aside (46,859 with them), against at most 54,000, and 14,488 (15,363)
+at the top against at most 36,000.
 
 The slice outline follows from the placed area. At commit 651557b the slice placed 796,000 um2 of standard cells and
 1,076,000 um2 of SRAM. Allowing 15% for the clock tree and repair, 52% utilization needs a core of about 3.83 mm2,

@@ -348,6 +348,15 @@ def item_text(report, check, item):
     fail(f"no item {check}/{item} in the report of {report.get('name')}")
 
 
+def ir_feed(report, net):
+    """Where sign-off held the net at the supply, from the ir check's note."""
+    for note in report.get("checks", {}).get("ir", {}).get("notes", []):
+        match = re.search(rf"\b{net} (over its \d+ pin shapes on \w+|at the \d+ points of power\.sources)", note)
+        if match:
+            return match.group(1).replace("over its", "its").replace("at the ", "")
+    fail(f"no feed of {net} in the ir notes of {report.get('name')}")
+
+
 def signoff_tables(slice_path, top_path):
     reports = {}
     for path in (slice_path, top_path):
@@ -363,9 +372,11 @@ def signoff_tables(slice_path, top_path):
             if not match:
                 fail(f"cannot read the {net} drop of {name}: {text}")
             drop, limit, millivolts, where = match.groups()
-            rows.append([f"``{name}``", f"``{net}``", limit, f"{float(drop):.3f}", millivolts, f"``{where}``"])
-    ir = list_table("Static IR drop from each level's own supply pins (sign-off, generated)",
-                    ["Level", "Net", "Limit (%)", "Drop (%)", "Drop (mV)", "Worst instance"], rows)
+            rows.append([f"``{name}``", f"``{net}``", ir_feed(report, net), limit, f"{float(drop):.3f}", millivolts,
+                         f"``{where}``"])
+    ir = list_table("Static IR drop of each level (sign-off, generated)",
+                    ["Level", "Net", "Fed at (sign-off's note)", "Limit (%)", "Drop (%)", "Drop (mV)",
+                     "Worst instance"], rows)
 
     # the levels' drops add; what the block's limit leaves over goes to the chip's grid
     share_rows = []
