@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the statement of work by working concrete cases through it: ordinary traffic, limits and
 errors, the timing and area budgets, and the plan as a whole. Each row gives the failing case as found, the fix that the
 plan now carries and the test or run in this repository that covers it. Rows R1 to R11 come from the first review of the
-plan, rows C1 to C6 from a second one. Bench runs are named as ``bench:run`` (``slice`` is the bench of ``bf_slice``,
+plan, rows C1 to C6 from a second one, rows S1 to S4 from a reading of what release 1.0 and run C6 delivered. Bench runs are named as ``bench:run`` (``slice`` is the bench of ``bf_slice``,
 ``top`` that of ``figeac_bf``).
 
 .. list-table::
@@ -116,3 +116,33 @@ plan, rows C1 to C6 from a second one. Bench runs are named as ``bench:run`` (``
      - Each matrix carries a block exponent in the spare sign bits of its diagonal words, chosen at every update to keep
        fraction bits.
      - ``slice:weak_bin``
+   * - S1
+     - The top's IR figure held every TopMetal2 strap at the supply over its whole length, while the chip attaches
+       only at the strap ends; the drop along straps of up to 6.6 mm, fed at one end in the north-west part, was
+       counted by no check.
+     - medium
+     - Sign-off's IR check of the top is fed at each strap end that the chip can reach (57 points a net), from
+       ``signoff/figeac_bf.sources.toml``, which ``scripts/power_sources.tcl`` generates from the routed top. The
+       slice's figure stays on its own TopMetal1 pins; the chip integration notes state what it leaves out.
+     - ``make power-sources`` and ``power-sources-bad``; top sign-off ``ir`` (run C7; on C6's databases the worst
+       drop went from 0.054% to 0.306%)
+   * - S2
+     - The ECO's legalizations could move unchanged cells and route their nets again (held only in the top's clock
+       step); its antenna loop read ``repair_antennas``' running count as the round's; the unchanged-cell test
+       existed twice.
+     - medium
+     - Every legalization of the ECO at both levels holds unchanged cells, by one test that also picks the nets to
+       route again; each antenna round counts its own diodes in the database.
+     - ECO logs of run C7 (cells held, cells moved, diodes a round; ``runs/c7_release_1_1.rst``)
+   * - S3
+     - The README carried two releases, their runs and two lists of open items.
+     - low
+     - The README names one release; earlier releases and runs are in the release notes.
+     - ``runs/releases.rst``
+   * - S4
+     - The plan called the slice "about twice" its estimate; it is 2.6 times (46,965 against 18,000), and the block
+       about 203,000 cells against 84,000.
+     - low
+     - The plan states the measured ratios and the planned size of each level as measured, and why one MAC lane is
+       the smallest setting.
+     - plan, section "Size"

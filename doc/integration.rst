@@ -9,8 +9,8 @@ specified in the interface specification.
 
 Every table marked as generated is written by ``scripts/handoff/integration_tables.py`` (``make integration-tables``)
 into ``doc/generated`` from the final databases, the hand-off views, the sign-off reports of both levels and two flat
-sta runs on sign-off's extraction. The tables were generated from the databases of run C6 (commit
-e3e4c39, record ``runs/c3_c6_clean_runs.rst``) and are not edited by hand. Each generated file names its sources in its
+sta runs on sign-off's extraction. The tables were generated from the databases of run C7, release 1.1 (commit
+754d99f, record ``runs/c7_release_1_1.rst``), and are not edited by hand. Each generated file names its sources in its
 first line.
 
 Outline

@@ -3,7 +3,7 @@ Runs
 
 Every run below was made with ``make`` from the commit named, on 4 to 8 threads (R3, T1, R4 and T2: see their records
 for the stage stamps that were written again, and for T2's route stage, resumed by hand after a repeated global
-route; C1 to C6 wrote every stamp by ``make``). Slack at placement is from
+route; C1 to C7 wrote every stamp by ``make``). Slack at placement is from
 ``scripts/placed_slack.tcl`` on the placed database: wires estimated from placement, ideal clocks, both corners, 5%
 derates and the specification's uncertainties. Hold at placement is before any hold repair. Area is the placement
 report's design area (cells and SRAMs) and its utilization of the core. Top figures rest on the abstract and timing
@@ -204,3 +204,16 @@ views of the placed slice, so they are estimates, and they time the top's own re
      - 0 (router and sign-off)
      - slice 2,007,984, 52.17%; top 16,608,623 (cells and macros)
      - ``c3_c6_clean_runs.rst``, ``c6_flat_timing.rst``
+   * - C7
+     - both
+     - 754d99f
+     - ``make signoff`` from a fresh clone with an empty build folder: both levels to GDS (1 h 50 min), SIGNOFF PASS at
+       both levels with the outline goals, every own check passes; ``signoff run --release`` passes at both levels on
+       its databases (release 1.1)
+     - slice +0.577, top +0.809 (sign-off, views); flat +0.577
+     - 0.00
+     - slice +0.068, top +0.063 (sign-off, fast); flat +0.063
+     - 0 (global route of both levels)
+     - 0 (router and sign-off)
+     - slice 2,007,984, 52.17%; top 16,608,617 (cells and macros)
+     - ``c7_release_1_1.rst``
