@@ -369,6 +369,59 @@ The slice outline follows from the placed area. At commit 651557b the slice plac
 which gives a die of 2,150 x 1,820 um with the SRAM pair along the south edge. The top die follows as 6,650 x 3,720 um
 (flow notes).
 
+Power on the workload
+---------------------
+
+Release 1.1 reads 103.86 mW for the block on its workload (sign-off, typical corner, func, 87.5 MHz; ``test=workload``),
+of which 94.2 mW are the four slices at 23.55 mW each. The target of the next release is at most 75% of that on
+the same workload, about 78 mW, with every other target kept. ``make power-tally POWER_TALLY_RUN=RUN`` tallies sign-off's
+power files of both levels by class, unit and clock gate (``scripts/power_tally.py``); release 1.1's tables are in
+``runs/power_c7.rst``. What they show:
+
+* The slice's clock tree takes 8.6 mW, 8.0 mW of it in the part above the clock gates, 423 cells that drive the 1,102
+  registers behind no gate, the 158 gates and the SRAM clock pins. Almost every tree cell is ``sg13g2_buf_16``.
+* The 158 gates are mostly shut: behind them stand 5,529 of the slice's 6,631 registers, and the gates' enables are
+  high for at most 9% of the workload (the MAC lane's accumulator gate 55%). Their branches take little.
+* The registers' clock pins take about 4.4 mW a slice (an estimate from quiet registers), almost all of it at the 1,102
+  registers behind no gate: 596 in the MAC lane, 198 in the sequencer, 188 in operand fetch. The MAC lane's pipeline
+  registers change at about 20 M/s against the clock's 87.5 MHz, so the lane works much of the time; how long it
+  idles on the workload is not yet measured (at the full hop rate a slice is busy 2,890 of every 3,640 cycles).
+* At the top, the tree takes 7.5 mW of the top's own 9.7 mW, from about 1,430 ``sg13g2_buf_16``: the tree builder puts a
+  buffer every 100 um (``CTS_BUF_DISTANCE``) over a 6.6 x 3.7 mm die, and the slice chains are built of the same cell.
+
+Levers, each with its estimate, judged as early as it shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Estimate (block)
+     - Basis
+   * - slice tree of ``sg13g2_buf_8`` in place of ``sg13g2_buf_16`` (``CTS_BUF_LIST``)
+     - -14.4 mW
+     - trial on C6's placed slice, tree stage only (``do-4_1_cts`` in a variant of its own), the flow's power report
+       on sign-off's activity (``scripts/tree_power_probe.tcl``): tree 9.40 to 5.80 mW,
+       the same insertion (SRAM offsets 1.58 and 1.36 ns). ``sg13g2_buf_4`` alone: 3.88 mW, but 3.5 ns of insertion
+       (limit 2.7); a buffer every 200 um stops the SRAM taps.
+   * - top tree of ``sg13g2_buf_8``, a buffer every 200 um, slice chains of ``sg13g2_buf_8``
+     - -3.1 mW
+     - trial on C6's placed top, tree stage: 7.77 to 4.68 mW; 135 clock pins over 150 ps at that stage (92 in C6's
+       own tree stage, which the ECO then mended); the slices' pins and the top's registers within 0.07 ns of each
+       other
+   * - sequencer and operand fetch registers gated in the phases where they hold
+     - about -3.6 mW
+     - 386 registers a slice behind no gate, 1.34 mW, output rates 2 to 4 M/s
+   * - MAC lane gated while the engine is idle
+     - about -2.4 mW
+     - 596 registers, 2.8 mW a slice; the estimate takes the 21% idle time of the full hop rate, to be measured on
+       the workload
+   * - leaf clustering and wire in the slice's tree (fewer leaf buffers, tree built from placement with shorter wire)
+     - to be measured
+     -
+
+The first two levers give about 17.5 mW (86.4 mW), the register levers about 6 mW more (80.4 mW); the remaining 2.5 mW
+must come from the tree's leaves and wire or from operand isolation, measured at the tree stage before any RTL change.
+
 RTL freeze
 ----------
 

@@ -84,6 +84,9 @@ Open:
 - The top bench takes 53 s over its runs, over the 40 s guidance. Mutant survivors that no test reaches stand with
   reasons in `runs/m1_mutants.rst`, reasoned and not proved. `mask_in` and `stft_in` repeat about 68 lines of framing
   logic.
+- Power on the workload is 103.86 mW. The next release aims at 75% of it: the tallies of release 1.1 by class, unit
+  and clock gate (`runs/power_c7.rst`, `make power-tally`) and the plan with its levers (design plan, section "Power
+  on the workload") are written; no lever is built yet.
 - No locked limit was found to misstate the requirements. `signoff/pending` is empty.
 
 Earlier releases and the runs between them: `runs/releases.rst`. Every run: `runs/index.rst`.
