@@ -401,8 +401,10 @@ Levers, each with its estimate, judged as early as it shows:
      - -14.4 mW
      - trial on C6's placed slice, tree stage only (``do-4_1_cts`` in a variant of its own), the flow's power report
        on sign-off's activity (``scripts/tree_power_probe.tcl``): tree 9.40 to 5.80 mW,
-       the same insertion (SRAM offsets 1.58 and 1.36 ns). ``sg13g2_buf_4`` alone: 3.88 mW, but 3.5 ns of insertion
-       (limit 2.7); a buffer every 200 um stops the SRAM taps.
+       the same insertion (SRAM offsets 1.58 and 1.36 ns). Carried on through global route and its repair: worst
+       setup -0.109 ns against C6's -0.030 ns at the same step (sign-off later read +0.577 ns on C6), 114 hold
+       buffers against 172, no overflow. ``sg13g2_buf_4`` alone: 3.88 mW, but 3.5 ns of insertion (limit 2.7); a
+       buffer every 200 um stops the SRAM taps.
    * - top tree of ``sg13g2_buf_8``, a buffer every 200 um, slice chains of ``sg13g2_buf_8``
      - -3.1 mW
      - trial on C6's placed top, tree stage: 7.77 to 4.68 mW; 135 clock pins over 150 ps at that stage (92 in C6's
