@@ -23,10 +23,14 @@ instance, a clock gate without an activity entry, and a total that differs from 
 import argparse
 import json
 import math
+import os
 import re
 import statistics
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff"))
+from integration_tables import list_table  # noqa: E402
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 SINK_PINS = {"CLK", "A_CLK", "B_CLK", "clk"}
@@ -124,7 +128,7 @@ def unit_of(name):
     return parts[0]
 
 
-def tally(level, power, netlist, activity, signoff_mw, block_mw):
+def tally(power, netlist, activity, signoff_mw, block_mw):
     drivers = {}
     for name, (cell, pins) in netlist.items():
         for pin_name, net in pins.items():
@@ -168,35 +172,31 @@ def tally(level, power, netlist, activity, signoff_mw, block_mw):
             gate_of_register[name] = gate
 
     # register clock pins: per cell type, the median internal power of quiet registers at the root's clock rate
-    root_rate = max((activity.get(f"{r}.CLK", (0, 0))[0] for r in registers), default=0)
+    clock_rate = {name: activity.get(f"{name}.CLK", (0, 0))[0] for name in registers}
+    root_rate = max(clock_rate.values(), default=0)
     if root_rate <= 0:
         fail("no register clock pin toggles on the workload")
     quiet = defaultdict(list)
     for name in registers:
-        cell = netlist[name][0]
-        clk_rate = activity.get(f"{name}.CLK", (0, 0))[0]
         q_rate = activity.get(f"{name}.Q", (0, 0))[0]
-        if q_rate == 0 and clk_rate >= 0.99 * root_rate:
-            quiet[cell].append(power[name][1])
+        if q_rate == 0 and clock_rate[name] >= 0.99 * root_rate:
+            quiet[netlist[name][0]].append(power[name][1])
     per_clock = {cell: statistics.median(values) for cell, values in quiet.items()}
     # a type without a quiet register takes the least internal power of its registers, each brought to the root's
     # clock rate: an upper bound of its clock pin's part
     for name in registers:
         cell = netlist[name][0]
-        rate = activity.get(f"{name}.CLK", (0, 0))[0]
+        rate = clock_rate[name]
         if cell not in quiet and rate > 0:
             per_clock[cell] = min(per_clock.get(cell, math.inf), power[name][1] * root_rate / rate)
 
     classes = defaultdict(lambda: [0.0, 0.0, 0])  # dynamic, leakage, count
     units = defaultdict(lambda: [0.0, 0.0, 0])
-    def add(class_name, unit, dynamic, leakage):
-        entry = classes[class_name]
-        entry[0] += dynamic
-        entry[1] += leakage
-        entry[2] += 1
-        units[unit][0] += dynamic
-        units[unit][1] += leakage
-        units[unit][2] += 1
+    def add(class_name, unit, dynamic, leakage, cells=1):
+        for entry in (classes[class_name], units[unit]):
+            entry[0] += dynamic
+            entry[1] += leakage
+            entry[2] += cells
     for name, (cell, internal, switching, leakage, total) in power.items():
         if FILLER_CELL.match(cell):
             add("fill and decap", "fill and decap", internal + switching, leakage)
@@ -216,16 +216,14 @@ def tally(level, power, netlist, activity, signoff_mw, block_mw):
             unit = unit_of(name) or "(unnamed)"
             if cell not in per_clock:
                 fail(f"no quiet {cell} register at the root's clock rate to estimate its clock pin's power")
-            rate = activity.get(f"{name}.CLK", (0, 0))[0]
-            clock_pin = min(internal, per_clock[cell] * rate / root_rate)
-            add("register clock pins (estimate)", unit, clock_pin, 0.0)
-            classes["register clock pins (estimate)"][2] -= 1
-            units[unit][2] -= 1
+            # the clock pin's share counts no cell of its own: the register counts once, in the rest
+            clock_pin = min(internal, per_clock[cell] * clock_rate[name] / root_rate)
+            add("register clock pins (estimate)", unit, clock_pin, 0.0, cells=0)
             add("registers, the rest", unit, internal - clock_pin + switching, leakage)
         else:
             add("logic", unit_of(name) or "logic without a unit name", internal + switching, leakage)
     total_mw = sum(entry[0] + entry[1] for entry in classes.values()) * 1e3
-    if signoff_mw is not None and abs(total_mw - signoff_mw) > 0.005 * signoff_mw:
+    if abs(total_mw - signoff_mw) > 0.005 * signoff_mw:
         fail(f"the tally gives {total_mw:.3f} mW, sign-off {signoff_mw:.3f} mW")
 
     # clock gates: enable duty and the registers behind each
@@ -240,14 +238,6 @@ def tally(level, power, netlist, activity, signoff_mw, block_mw):
                 fail(f"no activity for {key}")
             gates.append((name, activity[key][1], behind.get(name, 0)))
     return classes, units, gates, behind.get(None, 0), len(registers), total_mw
-
-
-def table(title, header, rows):
-    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
-    for row in [header] + rows:
-        lines.append(f"   * - {row[0]}")
-        lines.extend(f"     - {value}" for value in row[1:])
-    return "\n".join(lines) + "\n"
 
 
 def main():
@@ -272,8 +262,7 @@ def main():
     power = read_power(f"{base}/power/instances.tsv")
     netlist = read_netlist(f"{base}/layout/final.v")
     activity = read_activity(f"{base}/activity/activity.tcl")
-    classes, units, gates, ungated, register_count, total_mw = tally(args.level, power, netlist, activity, signoff_mw,
-                                                                             block_mw)
+    classes, units, gates, ungated, register_count, total_mw = tally(power, netlist, activity, signoff_mw, block_mw)
 
     def mw(value):
         return f"{value * 1e3:.3f}"
@@ -285,15 +274,15 @@ def main():
             for name, entry in sorted(classes.items(), key=lambda item: -(item[1][0] + item[1][1]))]
     rows.append(["total", str(len(power)), mw(sum(e[0] for e in classes.values())),
                  mw(sum(e[1] for e in classes.values())), f"{total_mw:.3f}", "100.0"])
-    out.append(table(f"{args.level}: power by class on the workload (sign-off {signoff_mw:.3f} mW)",
+    out.append(list_table(f"{args.level}: power by class on the workload (sign-off {signoff_mw:.3f} mW)",
                      ["Class", "Cells", "Dynamic (mW)", "Leakage (mW)", "Total (mW)", "Share (%)"], rows))
     rows = [[name, str(entry[2]), mw(entry[0] + entry[1]), f"{100 * (entry[0] + entry[1]) * 1e3 / total_mw:.1f}"]
             for name, entry in sorted(units.items(), key=lambda item: -(item[1][0] + item[1][1]))]
-    out.append(table(f"{args.level}: power by unit", ["Unit", "Cells", "Total (mW)", "Share (%)"], rows))
+    out.append(list_table(f"{args.level}: power by unit", ["Unit", "Cells", "Total (mW)", "Share (%)"], rows))
     rows = [[f"``{name}``", f"{duty:.4f}", str(count)] for name, duty, count in sorted(gates, key=lambda g: -g[2])]
     out.append(f"{len(gates)} clock gates; {ungated} of {register_count} registers "
                f"({100 * ungated / register_count:.1f}%) are behind no gate.\n")
-    out.append(table(f"{args.level}: clock gates, enable duty on the workload",
+    out.append(list_table(f"{args.level}: clock gates, enable duty on the workload",
                      ["Gate", "Enable duty", "Registers behind it"], rows))
     with open(args.out, "w") as handle:
         handle.write("\n".join(out))
