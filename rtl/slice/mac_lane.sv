@@ -568,6 +568,7 @@ module mac_lane (
   logic [23:0] entry_im;
   logic        accumulator_nonzero;
   logic [5:0]  member_bits;
+  logic [47:0] bank_input;
 
   function automatic logic [23:0] compress(input logic [39:0] x);
     logic [5:0]  length;
@@ -591,6 +592,9 @@ module mac_lane (
   assign entry_re = compress(accumulator_re);
   assign entry_im = compress(accumulator_im);
 
+  // operand isolation: the bank's data pins hold unless the bank is written
+  assign bank_input = bank_write ? {entry_im, entry_re} : 48'd0;
+
   for (genvar m = 0; m < 8; m++) begin : g_bank
     logic        gated_clk;
     logic [47:0] value;
@@ -603,7 +607,7 @@ module mac_lane (
     );
 
     always_ff @(posedge gated_clk) begin
-      value <= {entry_im, entry_re};
+      value <= bank_input;
     end
 
     assign bank[m] = value;

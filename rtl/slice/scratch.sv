@@ -24,6 +24,14 @@ module scratch (
   logic [31:0] l_word [36];
   logic [31:0] yc_word [36];
   logic [31:0] v_word [8];
+  logic [31:0] l_input;
+  logic [31:0] yc_input;
+  logic [31:0] v_input;
+
+  // operand isolation: a bank's data pins hold at zero unless that bank is written, because the
+  // result bus changes every cycle and the registers' data pins would follow it
+  assign l_input = (write_enable && (write_bank == BANK_L)) ? write_data : 32'd0;
+  assign yc_input = (write_enable && (write_bank == BANK_YC)) ? write_data : 32'd0;
 
   // factor L, lower triangle at i(i+1)/2 + j; the diagonal is real
   for (genvar w = 0; w < 36; w++) begin : g_l
@@ -45,7 +53,7 @@ module scratch (
       logic [15:0] re;
 
       always_ff @(posedge gated_clk) begin
-        re <= write_data[15:0];
+        re <= l_input[15:0];
       end
 
       assign l_word[w] = {16'd0, re};
@@ -53,7 +61,7 @@ module scratch (
       logic [31:0] value;
 
       always_ff @(posedge gated_clk) begin
-        value <= write_data;
+        value <= l_input;
       end
 
       assign l_word[w] = value;
@@ -76,16 +84,22 @@ module scratch (
     );
 
     always_ff @(posedge gated_clk) begin
-      value <= write_data;
+      value <= yc_input;
     end
 
     assign yc_word[w] = value;
   end
 
   // vector; copies (stage 2) and results (stage 6) never meet
-  logic [31:0] v_input;
-
-  assign v_input = copy_enable ? copy_data : write_data;
+  always_comb begin
+    if (copy_enable) begin
+      v_input = copy_data;
+    end else if (write_enable && (write_bank == BANK_V)) begin
+      v_input = write_data;
+    end else begin
+      v_input = 32'd0;
+    end
+  end
 
   for (genvar w = 0; w < 8; w++) begin : g_v
     logic enable;
