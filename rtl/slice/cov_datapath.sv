@@ -34,7 +34,7 @@ module cov_datapath (
   localparam int TagPart = 4;
   localparam int TagDiagonal = 3;
 
-  logic               pipe_clk;
+  logic [5:0]         pipe_clk;
   logic [63:0]        read_data;
   logic [31:0]        stored;
   logic [6:0]         r_amount;
@@ -77,12 +77,16 @@ module cov_datapath (
   logic [31:0]        speech_low;
   logic [31:0]        speech_high;
 
-  clock_gate u_pipe_gate (
-    .clk         (clk),
-    .enable      (enable),
-    .test_enable (scan_en),
-    .gated_clk   (pipe_clk)
-  );
+  // one gate a pipeline stage, all on the same enable, so that each stage's branch of the clock tree
+  // stays short; one gate for all 400 registers set the slice's clock insertion delay
+  for (genvar stage = 0; stage < 6; stage++) begin : g_pipe
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (pipe_clk[stage])
+    );
+  end
 
   // the two matrices take alternate cycles, and bit 31 of a diagonal value belongs to the exponent
   assign read_data = tag_speech ? speech_read_data : noise_read_data;
@@ -111,7 +115,7 @@ module cov_datapath (
   );
 
   // tags follow each part down the pipeline, with the diagonal index in the low bits
-  always_ff @(posedge pipe_clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       tag_1 <= 7'd0;
       tag_2 <= 7'd0;
@@ -129,14 +133,14 @@ module cov_datapath (
 
   // r and p stay split into a shifted value and a rounding increment, and the increments of
   // p - r enter the multiplier as one extra row
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge pipe_clk[1]) begin
     r_shifted <= r_shifted_next;
     r_round <= r_round_next;
     p_shifted <= p_shifted_next;
     p_round <= p_round_next;
   end
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge pipe_clk[2]) begin
     difference <= $signed(p_shifted) - $signed(r_shifted);
     round_difference <= $signed({1'b0, p_round}) - $signed({1'b0, r_round});
     r_1 <= {r_shifted, r_round};
@@ -145,13 +149,13 @@ module cov_datapath (
   // (p - r) * m on the two nibbles of m
   assign weight = tag_2[TagSpeech] ? speech_weight : noise_weight;
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge pipe_clk[3]) begin
     partial_low <= difference * $signed({1'b0, weight[3:0]}) + round_difference * $signed({1'b0, weight});
     partial_high <= difference * $signed({1'b0, weight[7:4]});
     r_2 <= r_1;
   end
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge pipe_clk[4]) begin
     weighted <= partial_low + (partial_high <<< 4);
     r_3 <= r_2;
   end
@@ -160,7 +164,7 @@ module cov_datapath (
   assign shift = tag_4[TagSpeech] ? speech_shift : noise_shift;
   assign scaled_next = $signed(weighted[40:7]) >>> shift;
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge pipe_clk[5]) begin
     scaled <= scaled_next;
     r_4 <= r_3;
   end

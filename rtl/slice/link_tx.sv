@@ -16,6 +16,8 @@ module link_tx (
 );
 
   localparam int Beats = 35;
+  localparam int Groups = 5;
+  localparam int GroupBits = Beats * 8 / Groups;
 
   logic               credit_in;
   logic [1:0]         credits;
@@ -25,7 +27,8 @@ module link_tx (
   logic               send_end;
   logic [5:0]         beat_count;
   logic [Beats*8-1:0] packet;
-  logic               packet_clk;
+  logic [Beats*8-1:0] packet_next;
+  logic [Groups-1:0]  packet_clk;
 
   // credit port register and counter
   assign send_start = held && !sending && credits != 2'd0;
@@ -68,19 +71,21 @@ module link_tx (
 
   assign busy = held;
 
-  // packet shift register, beat 0 in the low byte
-  clock_gate u_packet_gate (
-    .clk         (clk),
-    .enable      (load || sending),
-    .test_enable (scan_en),
-    .gated_clk   (packet_clk)
-  );
+  // packet shift register, beat 0 in the low byte, with a clock gate for each group of seven beats so
+  // that each group's branch of the clock tree stays short
+  assign packet_next = load ? {load_weights, load_flags, load_exponent, load_frame, load_bin} :
+                              {8'd0, packet[Beats*8-1:8]};
 
-  always_ff @(posedge packet_clk) begin
-    if (load) begin
-      packet <= {load_weights, load_flags, load_exponent, load_frame, load_bin};
-    end else begin
-      packet <= {8'd0, packet[Beats*8-1:8]};
+  for (genvar group = 0; group < Groups; group++) begin : g_packet
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load || sending),
+      .test_enable (scan_en),
+      .gated_clk   (packet_clk[group])
+    );
+
+    always_ff @(posedge packet_clk[group]) begin
+      packet[group * GroupBits +: GroupBits] <= packet_next[group * GroupBits +: GroupBits];
     end
   end
 

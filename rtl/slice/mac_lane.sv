@@ -156,7 +156,16 @@ module mac_lane (
   logic [1:0]  s2_write_bank;
   logic [5:0]  s2_write_address;
 
-  always_ff @(posedge clk) begin
+  logic        s2_clk;
+
+  clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (op_mac || op_scale || op_copy),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
     s2_a_word <= a_word;
     s2_b_word <= b_word;
     s2_b_is_a <= (op_b_src == B_A);
@@ -284,7 +293,16 @@ module mac_lane (
   logic [1:0]         s3_write_bank;
   logic [5:0]         s3_write_address;
 
-  always_ff @(posedge clk) begin
+  logic        s3_clk;
+
+  clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_mac || s2_scale),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
     s3_a_re <= a_re;
     s3_a_im <= a_im;
     s3_a_sum <= a_sum;
@@ -354,7 +372,16 @@ module mac_lane (
   logic [1:0]         s4_write_bank;
   logic [5:0]         s4_write_address;
 
-  always_ff @(posedge clk) begin
+  logic        s4_clk;
+
+  clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (s3_mac || s3_scale),
+    .test_enable (scan_en),
+    .gated_clk   (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
     s4_rr <= product_rr;
     s4_ii <= product_ii;
     s4_sum <= product_sum;
@@ -398,7 +425,16 @@ module mac_lane (
   logic [1:0]         s5_write_bank;
   logic [5:0]         s5_write_address;
 
-  always_ff @(posedge clk) begin
+  logic        s5_clk;
+
+  clock_gate u_s5_gate (
+    .clk         (clk),
+    .enable      (s4_mac || s4_scale),
+    .test_enable (scan_en),
+    .gated_clk   (s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
     s5_re <= product_re;
     s5_im <= product_im;
     s5_amount <= s4_amount;
@@ -432,7 +468,16 @@ module mac_lane (
   assign shifted_re = $signed({s5_re, 1'b0}) >>> s5_amount;
   assign shifted_im = $signed({s5_im, 1'b0}) >>> s5_amount;
 
-  always_ff @(posedge clk) begin
+  logic        s6_clk;
+
+  clock_gate u_s6_gate (
+    .clk         (clk),
+    .enable      (s5_mac || s5_scale),
+    .test_enable (scan_en),
+    .gated_clk   (s6_clk)
+  );
+
+  always_ff @(posedge s6_clk) begin
     s6_re <= shifted_re ^ {36{s5_subtract}};
     s6_im <= shifted_im ^ {36{s5_subtract}};
     s6_first <= s5_first;
@@ -580,7 +625,16 @@ module mac_lane (
     return {length, kept};
   endfunction
 
-  always_ff @(posedge clk) begin
+  logic        s7_clk;
+
+  clock_gate u_s7_gate (
+    .clk         (clk),
+    .enable      (s6_mac && s6_last),
+    .test_enable (scan_en),
+    .gated_clk   (s7_clk)
+  );
+
+  always_ff @(posedge s7_clk) begin
     s7_member <= s6_member;
     s7_group_first <= s6_group_first;
     s7_capture <= s6_capture;

@@ -297,7 +297,16 @@ module operand_fetch #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic meta4_clk;
+
+  clock_gate u_meta4_gate (
+    .clk         (clk),
+    .enable      (meta3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (meta4_clk)
+  );
+
+  always_ff @(posedge meta4_clk) begin
     meta4_raw <= (meta3_kind == KIND_RAW);
     meta4_zero <= zero;
     meta4_word <= half_word;
