@@ -71,9 +71,10 @@ export CAP_MARGIN = 40
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-# from these the tree builder takes sg13g2_buf_8 throughout; the stock sg13g2_buf_16 tree held the same
-# insertion for 60% more power on the workload (plan, section Power on the workload)
+# from these the tree builder takes sg13g2_buf_8 throughout, for 40% less tree power on the workload
+# than the stock sg13g2_buf_16 tree; a buffer every 150 um in place of 100 took 0.26 ns off the worst
+# register clock at the tree stage (plan, section Power on the workload)
+export CTS_BUF_DISTANCE = 150
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 # the two 2048x64 SRAMs leave the tree builder and are tapped from the tree about 1.5 ns ahead

@@ -17,9 +17,9 @@ if {[info exists ::block_clock_pins] && [llength $::block_clock_pins] > 0} {
   balance_top_clocks
 }
 
-# the early-clocked SRAMs
+# the early-clocked SRAMs; a tap can stand over 1 mm from its SRAM, so it is the strongest buffer
 if {[info exists ::early_clock_pins] && [llength $::early_clock_pins] > 0} {
-  tap_early_clocks $::env(EARLY_CLOCK_OFFSET) sg13g2_buf_8
+  tap_early_clocks $::env(EARLY_CLOCK_OFFSET) sg13g2_buf_16
 }
 detailed_placement
 global_connect
