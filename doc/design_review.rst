@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the statement of work by working concrete cases through it: ordinary traffic, limits and
 errors, the timing and area budgets, and the plan as a whole. Each row gives the failing case as found, the fix that the
 plan now carries and the test or run in this repository that covers it. Rows R1 to R11 come from the first review of the
-plan, rows C1 to C6 from a second one, rows S1 to S4 from a reading of what release 1.0 and run C6 delivered. Bench runs are named as ``bench:run`` (``slice`` is the bench of ``bf_slice``,
+plan, rows C1 to C6 from a second one, rows S1 to S4 from a reading of what release 1.0 and run C6 delivered, rows P1 to P3 from the power tallies of release 1.1. Bench runs are named as ``bench:run`` (``slice`` is the bench of ``bf_slice``,
 ``top`` that of ``figeac_bf``).
 
 .. list-table::
@@ -146,3 +146,26 @@ plan, rows C1 to C6 from a second one, rows S1 to S4 from a reading of what rele
      - The plan states the measured ratios and the planned size of each level as measured, and why one MAC lane is
        the smallest setting.
      - plan, section "Size"
+   * - P1
+     - The scratch's 2,432 registers sit behind gates that open for at most 1% of the workload, yet took 2.46 mW a
+       slice: their data inputs followed the MAC lane's result bus at 24.5 M toggles/s. The group bank did the same
+       with the accumulator.
+     - medium
+     - Each bank's data input is held at zero unless that bank is written (operand isolation); a register still
+       captures only on its own gate's enable.
+     - ``slice`` bench and mutants; power tally of run C8 (scratch registers 0.17 mW)
+   * - P2
+     - The slice's clock tree of ``sg13g2_buf_16`` took 40% of its power; with ``sg13g2_buf_8`` the insertion grew
+       past the limit, because the tree builder delays every gated branch to the slowest one's mean arrival and the
+       slowest was one gate driving 280 scattered registers.
+     - high
+     - Tree of ``sg13g2_buf_8`` a buffer every 150 um; ``link_tx``'s packet register and ``cov_datapath``'s pipeline
+       gated in groups on the same enable.
+     - own clock report (``make clock-report``); power tally of run C9
+   * - P3
+     - The MAC lane's stage registers and operand fetch's stage 4 loaded every cycle, though their stages hold valid
+       data 65% and 4.9% of the workload.
+     - low
+     - Each stage loads through a clock gate on the previous stage's valid bit; every consumer of those registers
+       is qualified by the same valid bits.
+     - ``slice`` bench and mutants; power tally of run C9

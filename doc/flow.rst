@@ -318,7 +318,10 @@ buffers cost up to 3 ns at both levels (runs P4 and P5). The step then connects 
 Clock tree
 ----------
 
-The tree is built with clusters of 8 sinks at most (the Liberty fanout limit binds it) and 100 um between root buffers.
+The tree is built of ``sg13g2_buf_8`` (``CTS_BUF_LIST``) with clusters of 8 sinks at most (the Liberty fanout limit
+binds it), a buffer every 150 um in the slice and every 200 um at the top (``CTS_BUF_DISTANCE``). The stock tree of
+``sg13g2_buf_16`` a buffer every 100 um took 40% of the slice's power on the workload (plan, section "Power on the
+workload").
 Timing repair is moved out of the tree step (``SKIP_CTS_REPAIR_TIMING``) into ``flow/common/post_cts.tcl``, which reads
 the SDC again with the tree built, so that the port budgets count from the real mean arrival, then repairs.
 
@@ -327,14 +330,19 @@ The tree is designed around three rules of the plan (section "Clocking"), in ``f
 
 * Early SRAMs. Before the tree builder runs, the clock pins of the 2048x64 SRAMs (``EARLY_CLOCK_MASTERS``: the two
   covariance memories of the slice, ``frame_buf`` at the top) are taken off the clock net and the registers that take
-  their read data are noted. Once the tree stands, each SRAM gets a ``sg13g2_buf_8`` of its own, fed from the tree
+  their read data are noted. Once the tree stands, each SRAM gets a ``sg13g2_buf_16`` of its own, fed from the tree
   buffer nearest to the SRAM among those that arrive 0.15 to 0.45 ns ahead of the target, the target being the mean
   arrival at those registers less ``EARLY_CLOCK_OFFSET`` (1.5 ns). The buffer stands beside its tap, so that the long
   wire is its own and the rest of the tree keeps its load.
 * Fanout. The tree builder leaves a few small gated branches on one buffer with more than 8 sinks. Such a buffer gets
   clones of the same cell on the same input net, each with at most 8 of the sinks nearest to it, so that no sink
   gains a level.
-* Slice pins (top). The four slice clock pins leave the tree builder too. Each gets a chain of ``sg13g2_buf_16``, one
+* Gated branches (slice). The tree builder builds each gate's subtree apart, then delays every branch until its mean
+  arrival meets the slowest one's, so the slice's insertion is set by its deepest gated branch. In run C8 that was
+  ``link_tx``'s 280-register packet shift register (3.04 ns at the tree stage, slow corner), then ``cov_datapath``'s
+  400-register pipeline (2.89 ns), and the routed slice's latest register clock was 2.98 ns against 2.60 ns in C7.
+  Each now has a gate for every 56 packet registers and for every pipeline stage, on the same enable.
+* Slice pins (top). The four slice clock pins leave the tree builder too. Each gets a chain of ``sg13g2_buf_8``, one
   every 500 um along the channel from the ``clk`` port, then delay cells at the head of the faster chains until every
   pin sees the latest arrival within 30 ps. The top's own registers must then arrive at the slice pins' arrival plus
   the slice's mean insertion (from the slice views): delay cells go between the port and the tree's root, or at the
@@ -346,8 +354,8 @@ The tree is designed around three rules of the plan (section "Clocking"), in ``f
   head until the group meets the mean arrival of the top's other registers.
 * Root trunk (top). The tree builder joins the port to its root by a long wire with a few repeaters, whose delay
   hardly shrinks at the fast corner while the slice chains' does, so the top registers arrived relatively late there
-  and slice-to-top links missed hold. Those repeaters are replaced by a chain of ``sg13g2_buf_16`` every 500 um, like
-  the slice chains (second trial of run T1).
+  and slice-to-top links missed hold. Those repeaters are replaced by a chain every 500 um of the slice chains' cell
+  (``BLOCK_CLOCK_BUFFER``, second trial of run T1).
 * Clock wire estimate (top). The platform estimates clock wires at 2.49 ohm and 0.145 fF an um, about Metal2. The
   top's long clock wires run on Metal4 and above, and on the final layout of run T1 that estimate made the top's tree
   0.67 ns slower than sign-off's extraction and the slice chains 0.27 ns slower, so the top's registers, balanced on

@@ -383,13 +383,17 @@ power files of both levels by class, unit and clock gate (``scripts/power_tally.
 * The 158 gates are mostly shut: behind them stand 5,529 of the slice's 6,631 registers, and the gates' enables are
   high for at most 9% of the workload (the MAC lane's accumulator gate 55%). Their branches take little.
 * The registers' clock pins take about 4.4 mW a slice (an estimate from quiet registers), almost all of it at the 1,102
-  registers behind no gate: 596 in the MAC lane, 198 in the sequencer, 188 in operand fetch. The MAC lane's pipeline
-  registers change at about 20 M/s against the clock's 87.5 MHz, so the lane works much of the time; how long it
-  idles on the workload is not yet measured (at the full hop rate a slice is busy 2,890 of every 3,640 cycles).
+  registers behind no gate: 596 in the MAC lane, 198 in the sequencer, 188 in operand fetch. The MAC lane's stages hold
+  valid data 65% of the workload (``s2_mac`` 55.4%, ``s2_scale`` 9.6%), operand fetch's stage 4 only 4.9%
+  (``meta3_valid``), yet their registers load every cycle.
+* Registers behind a shut gate still take power at their data pins. The scratch's 2,432 registers, whose gates open for
+  0.03% to 1% of the workload, took 2.46 mW a slice because their data inputs followed the MAC lane's result bus at
+  24.5 M toggles/s, with another 0.37 mW in the buffers that spread that bus to them. The group bank's 384 registers
+  followed the accumulator the same way (0.31 mW). Most of "registers, the rest" (3.65 mW) is this.
 * At the top, the tree takes 7.5 mW of the top's own 9.7 mW, from about 1,430 ``sg13g2_buf_16``: the tree builder puts a
   buffer every 100 um (``CTS_BUF_DISTANCE``) over a 6.6 x 3.7 mm die, and the slice chains are built of the same cell.
 
-Levers, each with its estimate, judged as early as it shows:
+Levers, each with its estimate and what was built of it (run records ``runs/c8_c9_power.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -397,32 +401,48 @@ Levers, each with its estimate, judged as early as it shows:
    * - Lever
      - Estimate (block)
      - Basis
+     - Built
+   * - operand isolation: each scratch bank's and the group bank's data inputs held at zero unless that bank is
+       written
+     - -12 mW
+     - 2.46 + 0.37 + 0.31 mW a slice (tallies of C7)
+     - 63d1d5b; run C8 measured the scratch registers at 0.17 mW (2.46 in C7)
    * - slice tree of ``sg13g2_buf_8`` in place of ``sg13g2_buf_16`` (``CTS_BUF_LIST``)
      - -14.4 mW
-     - trial on C6's placed slice, tree stage only (``do-4_1_cts`` in a variant of its own), the flow's power report
-       on sign-off's activity (``scripts/tree_power_probe.tcl``): tree 9.40 to 5.80 mW,
-       the same insertion (SRAM offsets 1.58 and 1.36 ns). Carried on through global route and its repair: worst
-       setup -0.109 ns against C6's -0.030 ns at the same step (sign-off later read +0.577 ns on C6), 114 hold
-       buffers against 172, no overflow. ``sg13g2_buf_4`` alone: 3.88 mW, but 3.5 ns of insertion (limit 2.7); a
-       buffer every 200 um stops the SRAM taps.
+     - trial on C6's placed slice, tree stage, the flow's power report on sign-off's activity
+       (``scripts/tree_power_probe.tcl``): tree 9.40 to 5.80 mW
+     - 774168c; run C8 measured the tree at 6.00 mW (8.57 in C7), but its insertion grew (below)
+   * - a buffer every 150 um in the slice's tree, and gates in groups on the deepest gated branches
+     - insertion, not power
+     - tree stage on the placed slice of 4de6c01: worst register clock 3.213 to 2.949 ns, tree 6.55 to 6.34 mW
+     - 4de6c01, 2e6b9ee; run C9
    * - top tree of ``sg13g2_buf_8``, a buffer every 200 um, slice chains of ``sg13g2_buf_8``
      - -3.1 mW
-     - trial on C6's placed top, tree stage: 7.77 to 4.68 mW; 135 clock pins over 150 ps at that stage (92 in C6's
-       own tree stage, which the ECO then mended); the slices' pins and the top's registers within 0.07 ns of each
-       other
-   * - sequencer and operand fetch registers gated in the phases where they hold
-     - about -3.6 mW
-     - 386 registers a slice behind no gate, 1.34 mW, output rates 2 to 4 M/s
-   * - MAC lane gated while the engine is idle
-     - about -2.4 mW
-     - 596 registers, 2.8 mW a slice; the estimate takes the 21% idle time of the full hop rate, to be measured on
-       the workload
-   * - leaf clustering and wire in the slice's tree (fewer leaf buffers, tree built from placement with shorter wire)
+     - trial on C6's placed top, tree stage: 7.77 to 4.68 mW; the slices' pins and the top's registers within 0.07 ns
+     - 774168c; run C9
+   * - MAC lane stages gated on the previous stage's valid bit, operand fetch's stage 4 on ``meta3_valid``
+     - about -3.5 mW
+     - clock pins of about 480 stage registers idle 35% of the workload and of 130 stage 4 registers idle 95%,
+       about 3 uW each at the full clock rate
+     - 4de6c01; run C9
+   * - sequencer registers gated in the phases where they hold
+     - about -2 mW
+     - 198 registers behind no gate, 0.57 mW a slice
+     - not built
+   * - leaf clustering and wire in the slice's tree
      - to be measured
      -
+     - not built
 
-The first two levers give about 17.5 mW (86.4 mW), the register levers about 6 mW more (80.4 mW); the remaining 2.5 mW
-must come from the tree's leaves and wire or from operand isolation, measured at the tree stage before any RTL change.
+Clock insertion limits the slice's tree. The tree builder builds each clock gate's subtree apart and then delays every
+branch until its mean arrival meets the slowest branch's, so the slice's insertion is set by its deepest gated branch,
+not by the tree's cell. Run C8, with the slice tree of ``sg13g2_buf_8`` a buffer every 100 um, routed the slice with
+its latest register clock at 2.980 ns on sign-off's slow extraction against 2.595 ns in C7, about 2.81 ns in the flat
+clock report by C7's offset (limit 2.7), so it was stopped after the slice's sign-off (``SIGNOFF PASS``, 17.857 mW
+against 23.546). Part of the rise came from the new placement alone: the stock tree on C8's placed slice had its worst
+register at 3.110 ns at the tree stage against 2.879 ns on C7's. The deepest branches were ``link_tx``'s 280-register
+packet shift register (3.04 ns at the tree stage) and ``cov_datapath``'s 400-register pipeline (2.89 ns); each now has
+a gate for every 56 packet registers and for every pipeline stage, all on the same enable.
 
 RTL freeze
 ----------
@@ -435,7 +455,9 @@ Assertion failed"). Those assertions now hold from the first assertion of ``rst_
 simulation only, so the change adds no logic: the slice rebuilt on it (run R4) has the same synthesized netlist, routed
 database and final netlist as R3, byte for byte. The same runs called for one bench change (the top bench judged the
 outputs before its first reset) and none other in ``rtl/``; every other miss lay in the clock tree, the repair or the
-constraints. A later change to ``rtl/`` needs the report line that calls for it.
+constraints. A later change to ``rtl/`` needs the report line that calls for it. After release 1.1, the power work of the next release
+changed ``rtl/`` in 63d1d5b and 4de6c01, each naming the power table line that called for it (section "Power on the
+workload"). Neither changes the slice's function: the locked benches pass on both as they stand.
 
 The outlines stand as follows, from the areas measured on the routed slice (runs R3 and R4, after tree, repair,
 routing and the timing ECO) and on the routed top (run T2), as sign-off counts them:
