@@ -217,3 +217,16 @@ views of the placed slice, so they are estimates, and they time the top's own re
      - 0 (router and sign-off)
      - slice 2,007,984, 52.17%; top 16,608,617 (cells and macros)
      - ``c7_release_1_1.rst``
+   * - C8
+     - ``bf_slice``
+     - 774168c
+     - ``make signoff`` from a fresh clone with an empty build folder, stopped in the top's route stage: slice to GDS,
+       SIGNOFF PASS (29 passed), 17.857 mW against 23.546 mW in C7; its latest register clock 2.980 ns on sign-off's
+       slow extraction (C7 2.595 ns), about 2.81 ns flat against the limit of 2.7 ns
+     - +0.426 (sign-off)
+     - 0.00
+     - +0.033 (sign-off, fast)
+     - 0 (global route)
+     - 0 (router and sign-off)
+     - 1,964,767 (cells and SRAMs)
+     - ``c8_c9_power.rst``
