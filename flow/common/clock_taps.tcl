@@ -106,6 +106,35 @@ proc read_register_arrivals {registers} {
   return $arrivals
 }
 
+# the nets of a clock tree from its root net through buffers and delay cells, up to the clock gates,
+# registers and macros
+proc ungated_tree_nets {root} {
+  if {$root eq "NULL"} {
+    error "ungated_tree_nets: no such net"
+  }
+  set nets [list $root]
+  set seen [dict create [$root getName] 1]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]] &&
+          ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm X]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [dict exists $seen [[$output getNet] getName]]} {
+        continue
+      }
+      dict set seen [[$output getNet] getName] 1
+      lappend nets [$output getNet]
+    }
+  }
+  return $nets
+}
+
 # each pin taken off the tree by pre_cts.tcl is driven by a buffer of its own, fed from the tree
 # buffer whose output arrives about offset + 0.15 ns ahead of the registers that take the macro's
 # read data (0.15 ns for the new buffer and its wire), the nearest such buffer to the pin
@@ -123,12 +152,11 @@ proc tap_early_clocks {offset buffer} {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set target [expr {$mean - $offset}]
     lassign [$iterm getAvgXY] ok px py
-    # candidate taps: outputs of the tree's buffers on the macro's own clock
+    # candidate taps: outputs of the tree's buffers on the macro's own clock, ahead of any clock gate;
+    # taken by name from all clock nets, a buffer of another clock or of a gated branch could serve
+    # (run C9: the top's frame_buf SRAM on a pclk gate's branch)
     set best {}
-    foreach tree_net [$block getNets] {
-      if {[$tree_net getSigType] ne "CLOCK"} {
-        continue
-      }
+    foreach tree_net [ungated_tree_nets [$block findNet $net_name]] {
       set driver {}
       foreach candidate [$tree_net getITerms] {
         if {[$candidate isOutputSignal]} {

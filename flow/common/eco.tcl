@@ -77,6 +77,11 @@ remove_fillers
 global_route -start_incremental
 set margin_setup [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.03}]
 set margin_hold [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
+# the nets that repair_design adds have no extraction: with the placement estimate loaded beneath
+# sign-off's, it sizes their drivers on their wires (run C9 without it: wire-load models, EST-0027,
+# and a sg13g2_buf_1 left driving 357 fF)
+estimate_parasitics -placement
+read_signoff_spef
 repair_design -slew_margin 10 -cap_margin 10
 # skew: the earliest registers get a buffer ahead of their clock pin (clock_taps.tcl)
 trim_clock_skew $::env(ECO_SKEW_TARGET)

@@ -311,7 +311,43 @@ foreach net [$block getNets] {
     [expr {$worst * 1000}] [llength $loads] [llength $groups] [expr {[llength $groups] - $keep}] $driver_name \
     [expr {$keep ? "" : [format ", which goes (nearest load %.0f um away)" [ord::dbu_to_microns $nearest]]}]]
 }
-if {$copies > 0} {
+# the copies hang on their drivers' input nets, which can then drive more than the fanout limit of 8
+# (run C9: 10 copies on one net): those nets are split as in the tree step (clock_taps.tcl), and every
+# clock net whose loads changed loses its wire
+proc eco_clock_loads {} {
+  set loads {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set ids {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend ids [$iterm getId]
+      }
+    }
+    dict set loads [$net getName] [lsort -integer $ids]
+  }
+  return $loads
+}
+set crowded [dict keys [dict filter [eco_clock_loads] script {name ids} {expr {[llength $ids] > 8}}]]
+set split_nets {}
+if {[llength $crowded] > 0} {
+  set loads_before [eco_clock_loads]
+  split_clock_fanout 8
+  dict for {name ids} [eco_clock_loads] {
+    if {[dict exists $loads_before $name] && [dict get $loads_before $name] eq $ids} {
+      continue
+    }
+    lappend split_nets $name
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+if {$copies > 0 || [llength $crowded] > 0} {
   eco_clock_refresh
 }
 puts "clock_eco: $copies copies of clock drivers for slew, $removed_drivers drivers replaced; over 160 ps at the slow corner and left: [llength $left] [join $left {, }]"
+puts "clock_eco: clock nets over a fanout of 8 after the copies: [llength $crowded] [join $crowded {, }]; nets with new loads: [llength $split_nets]"
