@@ -15,14 +15,15 @@ SIGNOFF_CORES ?= 8
 # Each level's run needs only that level's stages, so with make -j2 the slice's run goes on beside
 # the top's flow, while ORFS and the own checks still run one step at a time. SLICE_SIGNOFF_CORES
 # keeps the two within the machine's cores, and SIGNOFF_ARGS passes --record, which writes the
-# runs' figures to runs/signoff.csv.
+# runs' figures to runs/signoff.csv. The top's run waits for the slice's, whose report its levels and
+# power checks read (run C9: the top's flow ended first, and levels failed on a slice not yet judged).
 SIGNOFF_SPEF = build/signoff/$(1)/parasitics/$(2).spef
 SLICE_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
 .PHONY: signoff-bf_slice signoff-figeac_bf
 signoff-bf_slice: bf_slice-eco
 	signoff run signoff/bf_slice.toml -j $(SLICE_SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-signoff-figeac_bf: figeac_bf-eco power-sources
+signoff-figeac_bf: figeac_bf-eco power-sources signoff-bf_slice
 	signoff run signoff/figeac_bf.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff: signoff-bf_slice signoff-figeac_bf
