@@ -318,10 +318,11 @@ buffers cost up to 3 ns at both levels (runs P4 and P5). The step then connects 
 Clock tree
 ----------
 
-The tree is built of ``sg13g2_buf_8`` (``CTS_BUF_LIST``) with clusters of 8 sinks at most (the Liberty fanout limit
-binds it), a buffer every 150 um in the slice and every 200 um at the top (``CTS_BUF_DISTANCE``). The stock tree of
-``sg13g2_buf_16`` a buffer every 100 um took 40% of the slice's power on the workload (plan, section "Power on the
-workload").
+The tree is built with clusters of 8 sinks at most (the Liberty fanout limit binds it). The slice's is built of
+``sg13g2_buf_8`` (``CTS_BUF_LIST``), a buffer every 150 um (``CTS_BUF_DISTANCE``): the stock tree of ``sg13g2_buf_16``
+a buffer every 100 um took 40% of the slice's power on the workload (plan, section "Power on the workload"). The top
+keeps the stock tree, a buffer every 100 um: with ``sg13g2_buf_8`` every 200 um and slice chains of the same cell, run
+C9's flat clock report read 5.333 ns of insertion and 1.012 ns of skew at the slow corner (limits 5.1 and 0.7).
 Timing repair is moved out of the tree step (``SKIP_CTS_REPAIR_TIMING``) into ``flow/common/post_cts.tcl``, which reads
 the SDC again with the tree built, so that the port budgets count from the real mean arrival, then repairs.
 
@@ -342,7 +343,7 @@ The tree is designed around three rules of the plan (section "Clocking"), in ``f
   ``link_tx``'s 280-register packet shift register (3.04 ns at the tree stage, slow corner), then ``cov_datapath``'s
   400-register pipeline (2.89 ns), and the routed slice's latest register clock was 2.98 ns against 2.60 ns in C7.
   Each now has a gate for every 56 packet registers and for every pipeline stage, on the same enable.
-* Slice pins (top). The four slice clock pins leave the tree builder too. Each gets a chain of ``sg13g2_buf_8``, one
+* Slice pins (top). The four slice clock pins leave the tree builder too. Each gets a chain of ``sg13g2_buf_16``, one
   every 500 um along the channel from the ``clk`` port, then delay cells at the head of the faster chains until every
   pin sees the latest arrival within 30 ps. The top's own registers must then arrive at the slice pins' arrival plus
   the slice's mean insertion (from the slice views): delay cells go between the port and the tree's root, or at the

@@ -120,7 +120,7 @@ Clocks
 ``pclk`` side of the crossings. The two clocks are asynchronous.
 
 The block owns its whole tree from the ``clk`` port to every register, SRAM and slice clock pin. Each slice clock pin
-is fed by a chain of ``sg13g2_buf_8`` of its own from the port, with delay cells at the head of the faster chains,
+is fed by a chain of ``sg13g2_buf_16`` of its own from the port, with delay cells at the head of the faster chains,
 and the top's registers are delayed to the slice pins' arrival plus the slice's mean insertion, so that top and slice
 registers see about the same arrival. The latencies below are flat, on sign-off's extraction of both
 levels, early and late with the 5% derates of the constraints.

@@ -411,20 +411,21 @@ Levers, each with its estimate and what was built of it (run records ``runs/c8_c
      - -14.4 mW
      - trial on C6's placed slice, tree stage, the flow's power report on sign-off's activity
        (``scripts/tree_power_probe.tcl``): tree 9.40 to 5.80 mW
-     - 774168c; run C8 measured the tree at 6.00 mW (8.57 in C7), but its insertion grew (below)
+     - 774168c; the tree 6.00 mW in run C8 (8.57 in C7), 5.04 mW in C9, whose insertion needed the next row
    * - a buffer every 150 um in the slice's tree, and gates in groups on the deepest gated branches
      - insertion, not power
      - tree stage on the placed slice of 4de6c01: worst register clock 3.213 to 2.949 ns, tree 6.55 to 6.34 mW
-     - 4de6c01, 2e6b9ee; run C9
+     - 4de6c01, 2e6b9ee; run C9's flat clock report: 2.529 to 2.544 ns in the four instances (limit 2.7)
    * - top tree of ``sg13g2_buf_8``, a buffer every 200 um, slice chains of ``sg13g2_buf_8``
      - -3.1 mW
      - trial on C6's placed top, tree stage: 7.77 to 4.68 mW; the slices' pins and the top's registers within 0.07 ns
-     - 774168c; run C9
+     - 774168c, taken back after run C9, whose flat clock report read 5.333 ns of insertion and
+       1.012 ns of skew (limits 5.1 and 0.7)
    * - MAC lane stages gated on the previous stage's valid bit, operand fetch's stage 4 on ``meta3_valid``
      - about -3.5 mW
      - clock pins of about 480 stage registers idle 35% of the workload and of 130 stage 4 registers idle 95%,
        about 3 uW each at the full clock rate
-     - 4de6c01; run C9
+     - 4de6c01; run C9: register clock pins 4.37 to 3.23 mW a slice (estimate), operand fetch 0.64 to 0.31 mW
    * - sequencer registers gated in the phases where they hold
      - about -2 mW
      - 198 registers behind no gate, 0.57 mW a slice
@@ -443,6 +444,13 @@ against 23.546). Part of the rise came from the new placement alone: the stock t
 register at 3.110 ns at the tree stage against 2.879 ns on C7's. The deepest branches were ``link_tx``'s 280-register
 packet shift register (3.04 ns at the tree stage) and ``cov_datapath``'s 400-register pipeline (2.89 ns); each now has
 a gate for every 56 packet registers and for every pipeline stage, all on the same enable.
+
+Run C9 signed off the slice at 15.676 mW, 33% under release 1.1's 23.546 mW, with its insertion back under the limit.
+Its top failed sign-off on three faults of the flow's own scripts (an SRAM tap taken from a ``pclk`` branch, a clock
+net left at a fanout of 10 by the clock ECO, a net sized on wire-load models in the ECO), fixed in 0d4caa6, and on
+the top's tree of ``sg13g2_buf_8``, whose flat insertion and skew exceeded their limits; the top keeps the stock tree.
+With four slices at C9's figure and the top's own 9.7 mW of release 1.1, the block would take about 72.4 mW, 70% of
+release 1.1's. That is an estimate from two runs; the release needs it from one whole run.
 
 RTL freeze
 ----------

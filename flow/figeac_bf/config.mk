@@ -77,11 +77,11 @@ export TNS_END_PERCENT = 100
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 40
 
-# clock tree; sg13g2_buf_8 a buffer every 200 um in place of sg13g2_buf_16 every 100 um, for 40% less
-# tree power on the workload at the same balance (plan, section Power on the workload)
+# clock tree; a tree of sg13g2_buf_8 a buffer every 200 um, with slice chains of sg13g2_buf_8, took 40%
+# off the tree's power at the tree stage, but run C9's flat clock report read 5.333 ns of insertion
+# (limit 5.1) and 1.012 ns of skew (limit 0.7), so the top keeps the stock cell
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 200
-export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 # the tree builder takes the top's registers and the 256x16 SRAM; frame_buf's SRAM is tapped about
 # 1.5 ns ahead of the registers that take its read data, and the four slice clock pins get chains of
@@ -91,7 +91,7 @@ export EARLY_CLOCK_OFFSET = 1.5
 export BLOCK_CLOCK_MASTERS = bf_slice
 export BLOCK_CLOCK_PORT = clk
 export BLOCK_CLOCK_STEP = 500
-export BLOCK_CLOCK_BUFFER = sg13g2_buf_8
+export BLOCK_CLOCK_BUFFER = sg13g2_buf_16
 export BLOCK_INSERTION_FILE = $(SLICE_VIEWS)/bf_slice_clock_slow.txt
 # the retiming registers of the slice scan chains sit at the channel mouths beside the clock port,
 # far from the other top registers: chains of their own, at the top registers' mean arrival
