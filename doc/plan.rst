@@ -450,7 +450,8 @@ Its top failed sign-off on three faults of the flow's own scripts (an SRAM tap t
 net left at a fanout of 10 by the clock ECO, a net sized on wire-load models in the ECO), fixed in 0d4caa6, and on
 the top's tree of ``sg13g2_buf_8``, whose flat insertion and skew exceeded their limits; the top keeps the stock tree.
 With four slices at C9's figure and the top's own 9.7 mW of release 1.1, the block would take about 72.4 mW, 70% of
-release 1.1's. That is an estimate from two runs; the release needs it from one whole run.
+release 1.1's. A trial that rebuilt C9's top with the fixed scripts and the stock tree (run C9b) read 72.382 mW in
+sign-off's power check and passed the flat clock report; the release needs the figure from one whole run.
 
 RTL freeze
 ----------

@@ -230,3 +230,41 @@ views of the placed slice, so they are estimates, and they time the top's own re
      - 0 (router and sign-off)
      - 1,964,767 (cells and SRAMs)
      - ``c8_c9_power.rst``
+   * - C9
+     - both
+     - 2e6b9ee
+     - ``make signoff`` from a fresh clone with an empty build folder: both levels to GDS (1 h 34 min); slice SIGNOFF
+       PASS (29 passed), 15.676 mW; top SIGNOFF FAIL (crossings, equiv, rtl, gatesim, electrical, power, ir, levels)
+       on three faults of the flow's scripts and a race of the sign-off runs; flat clock report: slice insertion
+       2.529 to 2.544 ns, flat insertion 5.333 ns and skew 1.012 ns over their limits
+     - slice +0.184, top +0.705 (sign-off, views)
+     - 0.00
+     - slice +0.030, top +0.013 (sign-off, fast)
+     - 0 (global route of both levels)
+     - 0 (router and sign-off)
+     - slice 1,963,137 (cells and SRAMs)
+     - ``c8_c9_power.rst``
+   * - C9a
+     - ``figeac_bf``
+     - 0d4caa6
+     - trial from C9's placed top with C9's slice, by the flow's steps in variants of their own: top to GDS with the
+       ECO, whole top sign-off: 29 checks pass, ``record`` fails on release 1.1's figures; block 69.294 mW
+     - +0.821 (sign-off, views)
+     -
+     - +0.061 (sign-off, fast)
+     - 0 (global route)
+     - 0 (router and sign-off)
+     - top 396,180 (cells)
+     - ``c8_c9_power.rst``
+   * - C9b
+     - ``figeac_bf``
+     - 6eece44
+     - trial as C9a with the top's stock tree: flat clock report passes (insertion 4.520 ns, flat skew 0.628 ns);
+       sign-off's power check alone: block 72.382 mW; no other sign-off check run
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``c8_c9_power.rst``

@@ -84,10 +84,39 @@ Open:
 - The top bench takes 53 s over its runs, over the 40 s guidance. Mutant survivors that no test reaches stand with
   reasons in `runs/m1_mutants.rst`, reasoned and not proved. `mask_in` and `stft_in` repeat about 68 lines of framing
   logic.
-- Power on the workload is 103.86 mW. The next release aims at 75% of it: the tallies of release 1.1 by class, unit
-  and clock gate (`runs/power_c7.rst`, `make power-tally`) and the plan with its levers (design plan, section "Power
-  on the workload") are written; no lever is built yet.
-- No locked limit was found to misstate the requirements. `signoff/pending` is empty.
+- Power on the workload is 103.86 mW. The next release aims at 75% of it (section "Release 1.2, in progress").
+- Release 1.2 work: in C9's slice sign-off one more control mutant survives than in release 1.1 (16 of 20 caught, the
+  bar 14): `init_w_enable` held at 1 during the weights SRAM's initialization, which repeats the same initial writes
+  (reasoned, not proved). C9's top had +0.013 ns of hold slack at the fast corner (C9a +0.061); the top bench took 56 s.
+- No locked limit was found to misstate the requirements. `signoff/pending` is empty: at the head of `main` no check
+  is known to fail, and none has been run there as a whole.
+
+## Release 1.2, in progress
+
+Release 1.2 is to bring the block's power on the same workload to at most 75% of release 1.1's 103.86 mW, about
+78 mW, with every other target kept. The commits after the tag `v1.1` change the RTL and the flow for it, and the
+design at the head of `main` has not yet passed a whole `make signoff` from an empty build folder: release 1.1 stays
+the signed-off design. The tallies of release 1.1 (`runs/power_c7.rst`, `make power-tally`), the levers and what was
+built of them are in the design plan, section "Power on the workload"; the runs are recorded in
+`runs/c8_c9_power.rst`.
+
+| run | commit | slice power | slice | top | block power |
+|---|---|---|---|---|---|
+| C7, release 1.1 | 754d99f | 23.546 mW | SIGNOFF PASS | SIGNOFF PASS | 103.86 mW |
+| C8, whole run stopped after the slice | 774168c | 17.857 mW | SIGNOFF PASS; latest register clock 2.980 ns on its own extraction (C7 2.595), about 2.81 ns flat (limit 2.7) | not run | none |
+| C9, whole run | 2e6b9ee | 15.676 mW | SIGNOFF PASS; flat insertion 2.529 to 2.544 ns | SIGNOFF FAIL on three faults of the flow's scripts; flat insertion 5.333 ns (limit 5.1), flat skew 1.012 ns (limit 0.7) | none |
+| C9a, trial on C9's placed top, scripts of 0d4caa6 | 0d4caa6 | C9's | C9's | 29 checks pass, `record` fails on release 1.1's figures; flat clock report not run | 69.294 mW |
+| C9b, trial on C9's placed top, flow of 6eece44 | 6eece44 | C9's | C9's | flat clock report passes (insertion 4.520 ns, skew 0.628 ns); only the power check run | 72.382 mW (69.7%) |
+
+Attempt one (C8) built operand isolation on the scratch banks and the group bank and trees of `sg13g2_buf_8` at both
+levels: the slice fell to 17.857 mW, but its clock insertion rose past the limit. Attempt two (C9) added clock gates on
+the MAC lane's stages and operand fetch's stage 4, split the two deepest gated branches and spaced the slice's tree
+buffers 150 um apart: the slice signed off at 15.676 mW (33% under release 1.1) with its insertion under the limit.
+Its top failed on three faults of the flow's own scripts (fixed in 0d4caa6) and on its tree of `sg13g2_buf_8` (taken
+back in 6eece44). Trials on C9's placed top with the fixed scripts passed the top's sign-off (C9a, with the
+`sg13g2_buf_8` tree) and the flat clock report and power check (C9b, with the stock tree, 72.382 mW, 69.7% of release
+1.1's). The next step is one whole `make signoff` from an empty build folder at the head of `main`, then the release
+runs; until then the figures of C9a and C9b are trials, not a signed-off design.
 
 Earlier releases and the runs between them: `runs/releases.rst`. Every run: `runs/index.rst`.
 
