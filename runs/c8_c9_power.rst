@@ -150,7 +150,8 @@ Trials on C9's databases
 Two trials rebuilt C9's top from its placed database with the fixed scripts, by the flow's own steps in variants of
 their own (clock tree to GDS, sign-off's extraction, the ECO, final report and GDS), with C9's slice (views, GDS and
 sign-off run). They are trials, not whole runs: no stamp, no record, and the slice was not rebuilt with the fixed
-scripts (its taps were already on its own tree, ``clkbuf_1_0_0_clk`` and ``clkbuf_0_clk``).
+scripts. Its tree stage, run again on C9's placed slice with them, tapped both covariance SRAMs from the same buffers
+as in C9 (``clkbuf_1_0_0_clk`` and ``clkbuf_0_clk``, offsets 1.479 and 1.328 ns).
 
 * C9a, the scripts of 0d4caa6 with C9's top tree of ``sg13g2_buf_8``: ``frame_buf``'s SRAM tapped from
   ``clkbuf_1_1_0_clk`` (offset 1.493 ns); the clock ECO split 2 clock nets that its copies had crowded; the ECO's
