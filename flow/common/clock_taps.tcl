@@ -106,6 +106,10 @@ proc read_register_arrivals {registers} {
   return $arrivals
 }
 
+proc is_buffer_cell {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
 # the nets of a clock tree from its root net through buffers and delay cells, up to the clock gates,
 # registers and macros
 proc ungated_tree_nets {root} {
@@ -120,8 +124,7 @@ proc ungated_tree_nets {root} {
         continue
       }
       set inst [$iterm getInst]
-      if {![string match sg13g2_buf_* [[$inst getMaster] getName]] &&
-          ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      if {![is_buffer_cell $inst]} {
         continue
       }
       set output [$inst findITerm X]

@@ -98,9 +98,6 @@ repair_timing -hold -hold_margin $margin_hold -skip_buffer_removal
 # drives the port alone and the inside loads stay on the driver's net (insert_buffer on the net would
 # take them along: run R3 with that rule had two antenna faults; run T1 without it left scan_out[0]
 # and scan_out[1] bare)
-proc is_buffer_cell {inst} {
-  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
-}
 set port_count 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

@@ -330,10 +330,10 @@ proc eco_clock_loads {} {
   }
   return $loads
 }
-set crowded [dict keys [dict filter [eco_clock_loads] script {name ids} {expr {[llength $ids] > 8}}]]
+set loads_before [eco_clock_loads]
+set crowded [dict keys [dict filter $loads_before script {name ids} {expr {[llength $ids] > 8}}]]
 set split_nets {}
 if {[llength $crowded] > 0} {
-  set loads_before [eco_clock_loads]
   split_clock_fanout 8
   dict for {name ids} [eco_clock_loads] {
     if {[dict exists $loads_before $name] && [dict get $loads_before $name] eq $ids} {
