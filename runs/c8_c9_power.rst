@@ -121,6 +121,8 @@ offset, and its ECO read 2.664 ns (C7 2.595). The top's sign-off failed::
 
 Slack, clocks (16 of 16, port skew and clock-pin slew included), DRC, placement and the goals passed. The top has no
 block power figure.
+Pictures of C9's final GDS at both levels (``make pictures PICTURE_RUN=c9`` in C9's clone): ``runs/bf_slice_c9_routed.png``
+and ``runs/figeac_bf_c9_routed.png``; the top's is the layout that failed its sign-off.
 
 Causes, each in the project's own scripts:
 

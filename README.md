@@ -98,7 +98,7 @@ Release 1.2 is to bring the block's power on the same workload to at most 75% of
 design at the head of `main` has not yet passed a whole `make signoff` from an empty build folder: release 1.1 stays
 the signed-off design. The tallies of release 1.1 (`runs/power_c7.rst`, `make power-tally`), the levers and what was
 built of them are in the design plan, section "Power on the workload"; the runs are recorded in
-`runs/c8_c9_power.rst`.
+`runs/c8_c9_power.rst`, with pictures of C9's final layouts in `runs/*_c9_routed.png`.
 
 | run | commit | slice power | slice | top | block power |
 |---|---|---|---|---|---|
