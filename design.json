@@ -32,6 +32,7 @@
     "rtl/top/frame_buf.sv",
     "rtl/top/mask_buf.sv",
     "rtl/top/mask_in.sv",
+    "rtl/top/pairing.sv",
     "rtl/top/rst_ctrl.sv",
     "rtl/top/stft_in.sv",
     "rtl/top/weight_rx.sv"

@@ -165,21 +165,32 @@ buffer. Let d = (``mask_frame`` - N) mod 4.
    * - A held STFT frame has the mask frame's number and no masks yet
      - The mask frame is accepted and paired with it
    * - No STFT frame accepted since ``rst_n``, or d = 1
-     - ``mask_ready`` is held at 0 on the mask's bin 0 until an STFT frame with that number has had its bin 0
-       accepted, then the first case applies
+     - The mask frame is held: its bin 0 is taken into the input register and ``mask_ready`` is 0 from the next cycle
+       until an STFT frame with that number has had its bin 0 accepted, then the first case applies; if an STFT bin 0
+       with another number is accepted first, the decision is taken again against the new N
    * - Any other case (d = 2, d = 3, or d = 0 with that STFT frame already paired or gone)
      - The mask frame is dropped whole (its beats are accepted and discarded), ``MASK_DROPPED`` is set
 
-The decision is taken when the mask's bin 0 is presented, and a hold keeps ``mask_ready`` at 0. If two held STFT frames
-carry the mask frame's number, the older one is paired. The remaining beats of a dropped mask frame, of a mask frame whose
-STFT frame broke, and of a discarded STFT frame are accepted and thrown away without raising ``MASK_DROPPED``.
+The remaining beats of a dropped mask frame, of a mask frame whose STFT frame broke, and of a discarded STFT frame are
+accepted and thrown away without raising ``MASK_DROPPED``.
+
+Every decision that involves both inputs (pairing, hold, drop and the three discard rules below) follows the order in
+which the beats were accepted at the ports, whatever time a beat then waits in the block's input register for its slot:
+
+* an STFT frame counts as N, and as held, from the acceptance of its bin 0, also while that beat waits for its slot;
+* a framing error counts from the acceptance of the beat that makes it, so a broken frame holds nothing from then on;
+* a mask frame's decision is taken at the acceptance of its bin 0, and for a held mask frame again in the cycle after
+  each STFT bin 0 is accepted;
+* an STFT beat and a mask beat accepted at the same ``clk`` edge are taken in the order mask first, STFT second.
 
 The mask stream may run at most one frame ahead of the STFT stream. A mask frame two ahead (d = 2) cannot be told from
 one two behind and is dropped as older. If that happens after two consecutive lost mask frames, the frames that follow
 pair wrongly and the inputs stop until ``rst_n``.
 
 The source numbers frames consecutively modulo 4. A number may skip ahead when frames are lost upstream, but must not
-equal the number of a frame that the block still holds. The block does not check this.
+equal the number of a frame that the block still holds. The block does not check this: a frame that is still being
+received, or still waits for its masks, when its number is used again is dropped without a status bit, and the new
+frame takes its place in the pairing.
 
 A held STFT frame is discarded, its slots freed and ``STFT_DISCARDED`` set, when any of these happens:
 
@@ -188,6 +199,9 @@ A held STFT frame is discarded, its slots freed and ``STFT_DISCARDED`` set, when
 * a mask frame is held (d = 1) while this one has received no masks. The mask stream has then passed this frame's
   number, so its masks cannot come any more. Without this rule two STFT frames whose mask frames were both lost would
   fill both slots, the held mask frame would wait for an STFT frame that has no slot, and the block would stop.
+
+A discarded STFT frame whose bin 0 still waits in the input register for its slot takes no slot: its beats are accepted
+and thrown away as they reach the head of the register.
 
 An STFT frame is complete when all 256 vectors and all 256 masks have been accepted without a framing error. Only complete
 frames are dispatched, in the order in which they complete. Bin 0 of a frame is therefore never sent to a slice before the
@@ -309,6 +323,14 @@ another, each through two-flop synchronizers. The holding register is loaded whe
 the request is 1. Only the request and acknowledge flops are reset. The ``clk`` side takes the value when it sees the
 request rise. Status events and the frame count cross the other way in the same manner: events are collected in the
 ``clk`` domain between handshakes and OR-ed into ``STATUS`` on arrival.
+
+A reset of the side that sends sets that side's view of the acknowledge to 1 (its synchronizer leaves reset showing
+the acknowledge high), so the holding register keeps its value through the reset and is loaded again only after the
+acknowledge has been seen low through the synchronizer, at the third edge of the sending clock after the release at the
+earliest. The receiving side takes a cut transfer at most two of its own edges after the request falls (80 ns for
+``STATUS`` and ``FRAMES``, 23 ns for ``CONFIG``). With the minimum reset of 4 cycles and the release synchronizer, the
+first load after ``rst_n`` comes at least 91 ns after the assertion (and after ``presetn`` at least 320 ns), so a sample
+taken in a transfer that a reset cuts reads the values from before the reset, never a mix.
 
 A reset of one domain alone in the middle of a handshake leaves the other side waiting for at most one more handshake. The
 next copy after the reset carries the current values. APB accesses during ``rst_n`` complete normally. ``CONFIG`` writes

@@ -23,13 +23,16 @@ come back. Slice s owns the bins k with k mod 4 = s, stored locally as bin j = k
    * - ``stft_in``
      - valid/ready input register with a skid stage, beat and bin count, framing check, frame-buffer writes
    * - ``mask_in``
-     - the same for masks, pairing by frame number, mask-buffer writes
+     - the same for masks, mask-buffer writes on the decisions of ``pairing``
+   * - ``pairing``
+     - both inputs framed again at the ports, frames held by number, pairing, holds, drops and discards in the order
+       of acceptance at the ports
    * - ``frame_buf``
      - wrapper of the 2048x64 SRAM with the fixed-priority arbiter (STFT write, beam read, dispatch read)
    * - ``mask_buf``
      - wrapper of the 256x16 SRAM, byte lane per frame parity
    * - ``dispatch``
-     - frame bookkeeping (slots, completion, discard), four frame configuration registers, bin packets to the slices
+     - frame bookkeeping (slots, completion), four frame configuration registers, bin packets to the slices
        against credits
    * - ``collect``
      - four link receivers, each with one weight buffer (256 bits, exponent, flags)

@@ -92,7 +92,7 @@ reason = "asynchronous assertion, release through the pclk reset synchronizer"
 # cdc: four-phase request and acknowledge, each through a two-stage synchronizer (sync_2ff)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.config_ack", "u_cdc.config_request", "u_cdc.status_ack", "u_cdc.status_request"]
+from = ["u_cdc.config_ack_n", "u_cdc.config_request", "u_cdc.status_ack_n", "u_cdc.status_request"]
 reason = "handshake request and acknowledge of the configuration and status transfers"
 
 # cdc data: held in its source domain while a request is up, and taken in the other domain only under
@@ -100,4 +100,4 @@ reason = "handshake request and acknowledge of the configuration and status tran
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.config_hold", "u_cdc.status_hold", "u_cdc.frames_apb"]
-reason = "held data, captured on the synchronized request of the same transfer"
+reason = "held data, captured on the synchronized request of the same transfer; a reset of the sending side alone leaves it unchanged until the acknowledge is seen low"

@@ -15,9 +15,12 @@ module cdc (
 );
 
   // configuration, pclk side
+  // Both acknowledges cross active low, so that a reset of the sending side alone shows its synchronizer the
+  // acknowledge high: the holding register then keeps its value through the reset and loads again only after the
+  // acknowledge is seen low, once the receiving side has let go of a transfer that the reset cut.
   logic        config_request;
-  logic        config_ack;
-  logic        config_ack_seen;
+  logic        config_ack_n;
+  logic        config_ack_seen_n;
   logic        config_load;
   logic        config_hold_clk;
   logic [19:0] config_hold;
@@ -25,17 +28,17 @@ module cdc (
   sync_2ff u_config_ack_sync (
     .clk   (pclk),
     .rst_n (apb_rst_n),
-    .d     (config_ack),
-    .q     (config_ack_seen)
+    .d     (config_ack_n),
+    .q     (config_ack_seen_n)
   );
 
-  assign config_load = !config_request && !config_ack_seen;
+  assign config_load = !config_request && config_ack_seen_n;
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       config_request <= 1'b0;
     end else begin
-      config_request <= !config_ack_seen;
+      config_request <= config_ack_seen_n;
     end
   end
 
@@ -64,14 +67,14 @@ module cdc (
     .q     (config_request_seen)
   );
 
-  assign config_capture = config_request_seen && !config_ack;
+  assign config_capture = config_request_seen && config_ack_n;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      config_ack <= 1'b1;
+      config_ack_n <= 1'b0;
       config_landed <= 1'b0;
     end else begin
-      config_ack <= config_request_seen;
+      config_ack_n <= !config_request_seen;
       if (config_capture) begin
         config_landed <= 1'b1;
       end
@@ -91,8 +94,8 @@ module cdc (
 
   // status and frame count, clk side
   logic        status_request;
-  logic        status_ack;
-  logic        status_ack_seen;
+  logic        status_ack_n;
+  logic        status_ack_seen_n;
   logic        status_load;
   logic        status_hold_clk;
   logic [6:0]  status_pending;
@@ -103,11 +106,11 @@ module cdc (
   sync_2ff u_status_ack_sync (
     .clk   (clk),
     .rst_n (core_rst_n),
-    .d     (status_ack),
-    .q     (status_ack_seen)
+    .d     (status_ack_n),
+    .q     (status_ack_seen_n)
   );
 
-  assign status_load = !status_request && !status_ack_seen;
+  assign status_load = !status_request && status_ack_seen_n;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -115,7 +118,7 @@ module cdc (
       status_pending <= '0;
       frames_count <= '0;
     end else begin
-      status_request <= !status_ack_seen;
+      status_request <= status_ack_seen_n;
       if (status_load) begin
         status_pending <= '0;
       end else begin
@@ -150,18 +153,39 @@ module cdc (
     .q     (status_request_seen)
   );
 
-  assign status_arrive = status_request_seen && !status_ack;
+  assign status_arrive = status_request_seen && status_ack_n;
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      status_ack <= 1'b0;
+      status_ack_n <= 1'b1;
     end else begin
-      status_ack <= status_request_seen;
+      status_ack_n <= !status_request_seen;
     end
   end
 
   assign status_apb = status_arrive ? status_hold : 7'd0;
   assign frames_load = status_arrive;
   assign frames_apb = frames_hold;
+
+`ifndef SYNTHESIS
+  // Simulation only: a holding register must not load while the receiving side's synchronized request is 1, also
+  // when the sending side alone is reset in the middle of a transfer. The checks wait until both resets have been
+  // low once, since the flops start from any value in gate-level runs.
+  logic core_reset_seen;
+  logic apb_reset_seen;
+  initial core_reset_seen = 1'b0;
+  initial apb_reset_seen = 1'b0;
+  always @(posedge clk or negedge core_rst_n)
+    if (!core_rst_n) core_reset_seen <= 1'b1;
+    else core_reset_seen <= core_reset_seen;
+  always @(posedge pclk or negedge apb_rst_n)
+    if (!apb_rst_n) apb_reset_seen <= 1'b1;
+    else apb_reset_seen <= apb_reset_seen;
+
+  status_hold_still: assert property (@(posedge clk) disable iff (!core_reset_seen || !apb_reset_seen)
+                                      !(status_load && status_request_seen));
+  config_hold_still: assert property (@(posedge pclk) disable iff (!core_reset_seen || !apb_reset_seen)
+                                      !(config_load && config_request_seen));
+`endif
 
 endmodule

@@ -5,27 +5,26 @@ module dispatch (
   input  logic [19:0] config_core,
   input  logic        frame_start,
   input  logic [1:0]  frame_number,
+  input  logic        frame_generation,
   input  logic        frame_break,
   input  logic        frame_filled,
   input  logic        frame_parity,
   input  logic        mask_pair,
-  input  logic        mask_break,
-  input  logic        mask_held,
   input  logic        mask_filled,
   input  logic        mask_parity,
   input  logic [7:0]  beam_read_bin,
   input  logic        beam_frame_free,
+  input  logic [3:0]  alive,
+  input  logic [3:0]  generation,
   output logic [1:0]  pending_valid,
   output logic [1:0]  pending_high,
+  output logic [1:0]  pending_generation,
   output logic [1:0]  pending_masked,
-  output logic [1:0]  newest_number,
-  output logic        stft_seen,
   output logic [8:0]  slot_limit_0,
   output logic [8:0]  slot_limit_1,
   output logic        head_valid,
   output logic        head_parity,
   output logic [3:0]  head_shift,
-  output logic        frame_discarded,
   output logic        read_request,
   output logic [10:0] read_address,
   input  logic        read_grant,
@@ -71,12 +70,9 @@ module dispatch (
   // frames still being filled, one per parity
   logic [1:0] pending_vectors_in;
   logic [1:0] pending_masks_in;
-  logic       pending_older;
   logic [1:0] complete;
   logic [1:0] broken;
-  logic [1:0] mask_broken;
-  logic [1:0] overtaken;
-  logic [1:0] passed;
+  logic [1:0] dead;
   logic [1:0] leave;
 
   // complete frames waiting for or in dispatch and beam, one per parity
@@ -90,21 +86,23 @@ module dispatch (
   for (genvar p = 0; p < 2; p++) begin : g_parity
     assign complete[p] = pending_valid[p] && pending_vectors_in[p] && pending_masks_in[p];
     assign broken[p] = frame_break && frame_parity == p;
-    assign mask_broken[p] = mask_break && mask_parity == p && pending_valid[p] && pending_masked[p];
-    assign overtaken[p] = mask_pair && mask_parity != p && pending_valid[p] && pending_older == p && !pending_masks_in[p];
-    assign passed[p] = mask_held && pending_valid[p] && !pending_masked[p];
-    assign leave[p] = complete[p] || broken[p] || mask_broken[p] || overtaken[p] || passed[p];
+    // discarded, broken at the port or its number used again, as the pairing unit keeps it
+    assign dead[p] = pending_valid[p] && !(alive[{pending_high[p], 1'(p)}] &&
+                                          generation[{pending_high[p], 1'(p)}] == pending_generation[p]);
+    assign leave[p] = complete[p] || broken[p] || dead[p];
 
     always_ff @(posedge clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         pending_valid[p] <= 1'b0;
         pending_high[p] <= 1'b0;
+        pending_generation[p] <= 1'b0;
         pending_vectors_in[p] <= 1'b0;
         pending_masked[p] <= 1'b0;
         pending_masks_in[p] <= 1'b0;
       end else if (frame_start && frame_number[0] == p) begin
         pending_valid[p] <= 1'b1;
         pending_high[p] <= frame_number[1];
+        pending_generation[p] <= frame_generation;
         pending_vectors_in[p] <= 1'b0;
         pending_masked[p] <= 1'b0;
         pending_masks_in[p] <= 1'b0;
@@ -143,19 +141,11 @@ module dispatch (
     end
   end
 
-  // arrival order
+  // completion order
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      pending_older <= 1'b0;
       done_older <= 1'b0;
-      newest_number <= '0;
-      stft_seen <= 1'b0;
     end else begin
-      if (frame_start) begin
-        pending_older <= pending_valid[!frame_number[0]] ? !frame_number[0] : frame_number[0];
-        newest_number <= frame_number;
-        stft_seen <= 1'b1;
-      end
       // frames complete in arrival order, never two in one cycle
       if (complete[0]) begin
         done_older <= done_valid[1];
@@ -164,8 +154,6 @@ module dispatch (
       end
     end
   end
-
-  assign frame_discarded = |(mask_broken | overtaken | passed);
 
   // the beam unit works on the oldest complete frame and frees its slots bin by bin
   assign head_valid = |done_valid;

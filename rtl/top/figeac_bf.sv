@@ -106,16 +106,51 @@ module figeac_bf (
     end
   end
 
+  // pairing at the ports
+  logic        stft_generation;
+  logic [2:0]  mask_tag;
+  logic        mask_block;
+  logic        held_taken;
+  logic        held_decided;
+  logic        held_pair;
+  logic        held_generation;
+  logic [3:0]  alive;
+  logic [3:0]  generation;
+  logic        frame_discarded;
+  logic        mask_dropped;
+
+  pairing u_pairing (
+    .clk             (clk),
+    .core_rst_n      (core_rst_n),
+    .stft_accept     (stft_valid && stft_ready),
+    .stft_first      (stft_first),
+    .stft_frame      (stft_frame),
+    .stft_generation (stft_generation),
+    .mask_accept     (mask_valid && mask_ready),
+    .mask_first      (mask_first),
+    .mask_frame      (mask_frame),
+    .mask_tag        (mask_tag),
+    .mask_block      (mask_block),
+    .held_taken      (held_taken),
+    .held_decided    (held_decided),
+    .held_pair       (held_pair),
+    .held_generation (held_generation),
+    .alive           (alive),
+    .generation      (generation),
+    .frame_discarded (frame_discarded),
+    .mask_dropped    (mask_dropped)
+  );
+
   // inputs
   logic [1:0]  pending_valid;
   logic [1:0]  pending_high;
+  logic [1:0]  pending_generation;
   logic [1:0]  pending_masked;
-  logic [1:0]  newest_number;
-  logic        stft_seen;
   logic [8:0]  slot_limit_0;
   logic [8:0]  slot_limit_1;
   logic        frame_start;
   logic [1:0]  frame_number;
+  logic        frame_generation;
   logic        frame_break;
   logic        frame_filled;
   logic        frame_parity;
@@ -134,11 +169,15 @@ module figeac_bf (
     .stft_first    (stft_first),
     .stft_frame    (stft_frame),
     .stft_ready    (stft_ready),
+    .stft_generation (stft_generation),
+    .alive         (alive),
+    .generation    (generation),
     .pending_valid    (pending_valid),
     .slot_limit_0  (slot_limit_0),
     .slot_limit_1  (slot_limit_1),
     .frame_start   (frame_start),
     .frame_number  (frame_number),
+    .frame_generation (frame_generation),
     .frame_break   (frame_break),
     .frame_filled  (frame_filled),
     .frame_parity  (frame_parity),
@@ -149,12 +188,9 @@ module figeac_bf (
   );
 
   logic       mask_pair;
-  logic       mask_break;
-  logic       mask_held;
   logic       mask_filled;
   logic       mask_parity;
   logic       mask_framing;
-  logic       mask_dropped;
   logic       mask_write_valid;
   logic [7:0] mask_write_bin;
   logic       mask_write_lane;
@@ -170,20 +206,24 @@ module figeac_bf (
     .mask_first    (mask_first),
     .mask_frame    (mask_frame),
     .mask_ready    (mask_ready),
+    .mask_tag      (mask_tag),
+    .mask_block    (mask_block),
+    .held_taken    (held_taken),
+    .held_decided  (held_decided),
+    .held_pair     (held_pair),
+    .held_generation (held_generation),
+    .alive         (alive),
+    .generation    (generation),
     .pending_valid    (pending_valid),
     .pending_high     (pending_high),
+    .pending_generation (pending_generation),
     .pending_masked   (pending_masked),
-    .newest_number (newest_number),
-    .stft_seen     (stft_seen),
     .slot_limit_0  (slot_limit_0),
     .slot_limit_1  (slot_limit_1),
     .mask_pair     (mask_pair),
-    .mask_break    (mask_break),
-    .mask_held     (mask_held),
     .mask_filled   (mask_filled),
     .mask_parity   (mask_parity),
     .framing_error (mask_framing),
-    .mask_dropped  (mask_dropped),
     .write_valid   (mask_write_valid),
     .write_bin     (mask_write_bin),
     .write_lane    (mask_write_lane),
@@ -248,7 +288,6 @@ module figeac_bf (
   logic        head_valid;
   logic        head_parity;
   logic [3:0]  head_shift;
-  logic        frame_discarded;
   logic [3:0]  bin_valid;
   logic [3:0]  bin_first;
   logic [31:0] bin_data;
@@ -261,27 +300,26 @@ module figeac_bf (
     .config_core      (config_core),
     .frame_start      (frame_start),
     .frame_number     (frame_number),
+    .frame_generation (frame_generation),
     .frame_break      (frame_break),
     .frame_filled     (frame_filled),
     .frame_parity     (frame_parity),
     .mask_pair        (mask_pair),
-    .mask_break       (mask_break),
-    .mask_held        (mask_held),
     .mask_filled      (mask_filled),
     .mask_parity      (mask_parity),
     .beam_read_bin    (beam_read_bin),
     .beam_frame_free  (beam_frame_free),
+    .alive            (alive),
+    .generation       (generation),
     .pending_valid       (pending_valid),
     .pending_high        (pending_high),
+    .pending_generation  (pending_generation),
     .pending_masked      (pending_masked),
-    .newest_number    (newest_number),
-    .stft_seen        (stft_seen),
     .slot_limit_0     (slot_limit_0),
     .slot_limit_1     (slot_limit_1),
     .head_valid       (head_valid),
     .head_parity      (head_parity),
     .head_shift       (head_shift),
-    .frame_discarded  (frame_discarded),
     .read_request     (dispatch_read_request),
     .read_address     (dispatch_read_address),
     .read_grant       (dispatch_read_grant),

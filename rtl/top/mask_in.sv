@@ -8,27 +8,31 @@ module mask_in (
   input  logic       mask_first,
   input  logic [1:0] mask_frame,
   output logic       mask_ready,
+  input  logic [2:0] mask_tag,
+  input  logic       mask_block,
+  output logic       held_taken,
+  input  logic       held_decided,
+  input  logic       held_pair,
+  input  logic       held_generation,
+  input  logic [3:0] alive,
+  input  logic [3:0] generation,
   input  logic [1:0] pending_valid,
   input  logic [1:0] pending_high,
+  input  logic [1:0] pending_generation,
   input  logic [1:0] pending_masked,
-  input  logic [1:0] newest_number,
-  input  logic       stft_seen,
   input  logic [8:0] slot_limit_0,
   input  logic [8:0] slot_limit_1,
   output logic       mask_pair,
-  output logic       mask_break,
-  output logic       mask_held,
   output logic       mask_filled,
   output logic       mask_parity,
   output logic       framing_error,
-  output logic       mask_dropped,
   output logic       write_valid,
   output logic [7:0] write_bin,
   output logic       write_lane,
   output logic [7:0] write_data
 );
 
-  localparam int BEAT_BITS = 11;
+  localparam int BEAT_BITS = 14;
 
   typedef enum logic [1:0] {
     DROP,
@@ -51,7 +55,7 @@ module mask_in (
   logic                 main_clk;
   logic                 skid_clk;
 
-  assign port_beat = {mask_frame, mask_first, mask_data};
+  assign port_beat = {mask_tag, mask_frame, mask_first, mask_data};
   assign accept = mask_valid && mask_ready;
   assign main_free = !main_valid || pop;
   assign main_load = main_free && (skid_valid || accept);
@@ -68,7 +72,7 @@ module mask_in (
         main_valid <= skid_valid || accept;
       end
       skid_valid <= skid_valid_next;
-      mask_ready <= started && !skid_valid_next;
+      mask_ready <= started && !skid_valid_next && !mask_block;
     end
   end
 
@@ -94,21 +98,28 @@ module mask_in (
     skid_beat <= port_beat;
   end
 
-  // pairing on bin 0
+  // pairing on bin 0, decided at the port
   logic       head_first;
   logic [1:0] head_frame;
   logic       head_lane;
-  logic       match;
-  logic [1:0] distance;
-  logic       hold;
+  logic       head_held;
+  logic       decided;
+  logic       pair;
+  logic       target_generation;
+  logic       target_alive;
+  logic       target_started;
   logic [8:0] start_limit;
 
   assign head_first = main_beat[8];
   assign head_frame = main_beat[10:9];
   assign head_lane = head_frame[0];
-  assign match = pending_valid[head_lane] && pending_high[head_lane] == head_frame[1] && !pending_masked[head_lane];
-  assign distance = head_frame - newest_number;
-  assign hold = !match && (!stft_seen || distance == 2'd1);
+  assign head_held = main_beat[13];
+  assign decided = !head_held || held_decided;
+  assign pair = head_held ? held_pair : main_beat[12];
+  assign target_generation = head_held ? held_generation : main_beat[11];
+  assign target_alive = alive[head_frame] && generation[head_frame] == target_generation;
+  assign target_started = pending_valid[head_lane] && pending_high[head_lane] == head_frame[1] &&
+                          pending_generation[head_lane] == target_generation;
   assign start_limit = head_lane ? slot_limit_1 : slot_limit_0;
 
   // framing
@@ -122,7 +133,7 @@ module mask_in (
   logic       head_drop;
   logic       head_body;
   logic       start_write;
-  logic       start_drop;
+  logic       start_skip;
   logic       keep;
   logic [8:0] body_limit;
   logic       body_ok;
@@ -133,8 +144,10 @@ module mask_in (
   assign head_drop = main_valid && !head_first && state == DROP;
   assign head_body = main_valid && !head_first && state == FRAME;
 
-  assign start_write = head_start && match && start_limit != 9'd0;
-  assign start_drop = head_start && !match && !hold;
+  // a paired frame waits until its STFT frame has started at the other head
+  assign start_write = head_start && decided && pair && target_alive && target_started && start_limit != 9'd0;
+  assign start_skip = head_start && decided && !(pair && target_alive);
+  assign held_taken = head_held && (start_write || start_skip);
 
   // the frame that these masks belong to may be dropped or discarded on the way
   assign keep = paired && pending_valid[parity] && pending_masked[parity];
@@ -142,19 +155,16 @@ module mask_in (
   assign body_ok = {1'b0, bin} < body_limit;
 
   assign mask_pair = start_write;
-  assign mask_break = head_early && paired;
-  assign mask_held = head_start && hold;
   assign mask_filled = head_body && keep && body_ok && bin == 8'd255;
   assign mask_parity = start_write ? head_lane : parity;
   assign framing_error = head_early || head_long;
-  assign mask_dropped = start_drop;
 
   assign write_valid = start_write || (head_body && keep && body_ok);
   assign write_bin = start_write ? 8'd0 : bin;
   assign write_lane = start_write ? head_lane : parity;
   assign write_data = main_beat[7:0];
 
-  assign pop = start_write || start_drop || head_long || head_drop || (head_body && (!keep || body_ok));
+  assign pop = start_write || start_skip || head_long || head_drop || (head_body && (!keep || body_ok));
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -163,7 +173,7 @@ module mask_in (
       paired <= 1'b0;
       parity <= 1'b0;
     end else begin
-      if (start_write || start_drop) begin
+      if (start_write || start_skip) begin
         state <= FRAME;
         bin <= 8'd1;
         paired <= start_write;

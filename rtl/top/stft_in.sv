@@ -8,11 +8,15 @@ module stft_in (
   input  logic        stft_first,
   input  logic [1:0]  stft_frame,
   output logic        stft_ready,
+  input  logic        stft_generation,
+  input  logic [3:0]  alive,
+  input  logic [3:0]  generation,
   input  logic [1:0]  pending_valid,
   input  logic [8:0]  slot_limit_0,
   input  logic [8:0]  slot_limit_1,
   output logic        frame_start,
   output logic [1:0]  frame_number,
+  output logic        frame_generation,
   output logic        frame_break,
   output logic        frame_filled,
   output logic        frame_parity,
@@ -22,7 +26,7 @@ module stft_in (
   output logic [63:0] write_data
 );
 
-  localparam int BEAT_BITS = 67;
+  localparam int BEAT_BITS = 68;
 
   typedef enum logic [1:0] {
     DROP,
@@ -45,7 +49,7 @@ module stft_in (
   logic                 main_clk;
   logic                 skid_clk;
 
-  assign port_beat = {stft_frame, stft_first, stft_data};
+  assign port_beat = {stft_generation, stft_frame, stft_first, stft_data};
   assign accept = stft_valid && stft_ready;
   assign main_free = !main_valid || pop;
   assign main_load = main_free && (skid_valid || accept);
@@ -95,12 +99,16 @@ module stft_in (
   logic        parity;
   logic        head_first;
   logic [1:0]  head_frame;
+  logic        head_generation;
+  logic        head_alive;
   logic        head_start;
   logic        head_early;
   logic        head_long;
   logic        head_drop;
   logic        head_body;
+  logic        kept;
   logic        keep;
+  logic        frame_skip;
   logic [8:0]  start_limit;
   logic [8:0]  body_limit;
   logic        start_ok;
@@ -109,6 +117,8 @@ module stft_in (
 
   assign head_first = main_beat[64];
   assign head_frame = main_beat[66:65];
+  assign head_generation = main_beat[67];
+  assign head_alive = alive[head_frame] && generation[head_frame] == head_generation;
 
   assign head_start = main_valid && head_first && state != FRAME;
   assign head_early = main_valid && head_first && state == FRAME;
@@ -117,17 +127,19 @@ module stft_in (
   assign head_body = main_valid && !head_first && state == FRAME;
 
   // slot reuse
-  // a frame that was discarded while it streams in is still counted but no longer written
-  assign keep = pending_valid[parity];
+  // a frame that was discarded while it streams in, or before its bin 0 got here, is still counted but not written
+  assign keep = kept && pending_valid[parity];
   assign start_limit = head_frame[0] ? slot_limit_1 : slot_limit_0;
   assign body_limit = parity ? slot_limit_1 : slot_limit_0;
   assign start_ok = !pending_valid[head_frame[0]] && start_limit != 9'd0;
   assign body_ok = {1'b0, bin} < body_limit;
   assign last_beat = beat == 2'd3 && bin == 8'd255;
 
-  assign frame_start = head_start && start_ok;
+  assign frame_start = head_start && head_alive && start_ok;
+  assign frame_skip = head_start && !head_alive;
   assign frame_number = head_frame;
-  assign frame_break = head_early;
+  assign frame_generation = head_generation;
+  assign frame_break = head_early && keep;
   assign frame_filled = head_body && keep && body_ok && last_beat;
   assign frame_parity = parity;
   assign framing_error = head_early || head_long;
@@ -136,7 +148,7 @@ module stft_in (
   assign write_address = frame_start ? {head_frame[0], 10'd0} : {parity, bin, beat};
   assign write_data = main_beat[63:0];
 
-  assign pop = frame_start || head_long || head_drop || (head_body && (!keep || body_ok));
+  assign pop = frame_start || frame_skip || head_long || head_drop || (head_body && (!keep || body_ok));
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -144,12 +156,14 @@ module stft_in (
       beat <= '0;
       bin <= '0;
       parity <= 1'b0;
+      kept <= 1'b0;
     end else begin
-      if (frame_start) begin
+      if (frame_start || frame_skip) begin
         state <= FRAME;
         beat <= 2'd1;
         bin <= 8'd0;
         parity <= head_frame[0];
+        kept <= frame_start;
       end else if (head_early) begin
         state <= BETWEEN;
       end else if (head_long) begin
