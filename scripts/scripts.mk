@@ -27,7 +27,7 @@ TOP_REPORT ?= build/signoff/figeac_bf/report.json
 
 .PHONY: report-figures report-figures-bad fourstate fourstate-rtl fourstate-netlist fourstate-bad scan-shift scan-shift-bad \
   flat-timing flat-timing-bad clock-report clock-report-bad tm2-spacing tm2-spacing-bad power-sources \
-  power-sources-bad power-tally power-tally-bad own-checks
+  power-sources-bad power-tally power-tally-bad cdc-resets cdc-resets-bad own-checks
 
 # four-state reset check
 fourstate: fourstate-rtl fourstate-netlist
@@ -42,6 +42,14 @@ fourstate-netlist:
 
 fourstate-bad:
 	$(call expect_failure,scripts/fourstate_sim --top bf_slice --netlist tests/cases/fourstate_sim/unreset_slice.v,fourstate_bad,X or Z after reset)
+
+# a reset of one domain alone in every phase of a crossing's transfer
+cdc-resets:
+	scripts/cdc_resets
+
+cdc-resets-bad:
+	$(call expect_failure,scripts/cdc_resets --cdc tests/cases/cdc_resets/cdc_reload.sv --side status --work $(SCRIPTS_BUILD)/cdc_resets/bad_status,cdc_resets_bad_status,status_hold_still)
+	$(call expect_failure,scripts/cdc_resets --cdc tests/cases/cdc_resets/cdc_reload.sv --side config --work $(SCRIPTS_BUILD)/cdc_resets/bad_config,cdc_resets_bad_config,config_hold_still)
 
 # scan shift through every chain
 scan-shift:
@@ -121,7 +129,7 @@ report-figures:
 report-figures-bad:
 	$(call expect_failure,python3 scripts/report_figures.py tests/cases/report_figures/slice_over.json tests/cases/report_figures/top_good.json,report_figures_bad,FAIL bf_slice ir_drop_pct)
 
-own-checks: fourstate fourstate-bad scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report \
+own-checks: fourstate fourstate-bad cdc-resets cdc-resets-bad scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report \
   clock-report-bad tm2-spacing tm2-spacing-bad power-sources-bad report-figures report-figures-bad
 
 # pictures of the routed levels for runs/ (generated; PICTURE_RUN is the run's name in runs/index.rst)

@@ -181,11 +181,10 @@ module cdc (
   always @(posedge pclk or negedge apb_rst_n)
     if (!apb_rst_n) apb_reset_seen <= 1'b1;
     else apb_reset_seen <= apb_reset_seen;
+  wire checking = core_reset_seen && apb_reset_seen;
 
-  status_hold_still: assert property (@(posedge clk) disable iff (!core_reset_seen || !apb_reset_seen)
-                                      !(status_load && status_request_seen));
-  config_hold_still: assert property (@(posedge pclk) disable iff (!core_reset_seen || !apb_reset_seen)
-                                      !(config_load && config_request_seen));
+  status_hold_still: assert property (@(posedge clk) disable iff (!checking) !(status_load && status_request_seen));
+  config_hold_still: assert property (@(posedge pclk) disable iff (!checking) !(config_load && config_request_seen));
 `endif
 
 endmodule
