@@ -80,6 +80,7 @@
       "+test=framing +seed=4",
       "+test=pairing +seed=5",
       "+test=framing +case=lost_masks +seed=9",
+      "+test=framing +case=accept_order +lags=000e +seed=10",
       "+test=config +hop=4096 +seed=6",
       "+test=apb +seed=7"
     ]

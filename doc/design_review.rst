@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the statement of work by working concrete cases through it: ordinary traffic, limits and
 errors, the timing and area budgets, and the plan as a whole. Each row gives the failing case as found, the fix that the
 plan now carries and the test or run in this repository that covers it. Rows R1 to R11 come from the first review of the
-plan, rows C1 to C6 from a second one, rows S1 to S4 from a reading of what release 1.0 and run C6 delivered, rows P1 to P3 from the power tallies of release 1.1. Bench runs are named as ``bench:run`` (``slice`` is the bench of ``bf_slice``,
+plan, rows C1 to C6 from a second one, rows C7 and C8 from a reading of the top's RTL against the interface specification, rows S1 to S4 from a reading of what release 1.0 and run C6 delivered, rows P1 to P3 from the power tallies of release 1.1. Bench runs are named as ``bench:run`` (``slice`` is the bench of ``bf_slice``,
 ``top`` that of ``figeac_bf``).
 
 .. list-table::
@@ -116,6 +116,22 @@ plan, rows C1 to C6 from a second one, rows S1 to S4 from a reading of what rele
      - Each matrix carries a block exponent in the spare sign bits of its diagonal words, chosen at every update to keep
        fraction bits.
      - ``slice:weak_bin``
+   * - C7
+     - Pairing was decided against STFT state that changed only when a beat reached the head of the STFT input
+       register. A bin 0 waiting there for its slot, or a first beat that breaks a frame, was not yet counted, so a
+       mask frame that came meanwhile was dropped or held wrongly, its frame was never output, or a discard was raised
+       where none was due.
+     - high
+     - A pairing unit frames both inputs again at the ports and takes every decision that involves both of them
+       (pair, hold, drop, the three discard rules) in the order of acceptance. The input heads only carry it out.
+     - ``top:framing,case=accept_order``
+   * - C8
+     - A reset of the sending side alone in the middle of a transfer reloaded the crossing's holding register while
+       the receiving side could still take it, so ``STATUS``, ``FRAMES`` or ``CONFIG`` could take mixed bits.
+     - medium
+     - Each acknowledge crosses active low, so a reset of the sending side shows it high and the holding register keeps
+       its value until the acknowledge is seen low after the release.
+     - ``top:reset`` (assertion ``status_hold_still``), ``make cdc-resets``
    * - S1
      - The top's IR figure held every TopMetal2 strap at the supply over its whole length, while the chip attaches
        only at the strap ends; the drop along straps of up to 6.6 mm, fed at one end in the north-west part, was

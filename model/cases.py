@@ -218,6 +218,7 @@ class TopSegment:
         self.stft = []
         self.mask = []
         self.configs = []
+        self.before = {}
 
     def frame(self, number, vectors, masks, config, cut=None, lost=None):
         beats = tm.frame_beats(number, vectors)
@@ -234,8 +235,9 @@ class TopSegment:
 
 
 class TopCase:
-    def __init__(self, name):
+    def __init__(self, name, lags=None):
         self.name = name
+        self.lags = lags
         self.segments = []
         self.checks = []
 
@@ -251,9 +253,10 @@ class TopCase:
         top = tm.Top()
         results = []
         for index, segment in enumerate(self.segments):
-            completed, status = tm.check_timing(segment.stft, segment.mask, segment.configs)
+            release = tm.Release(self.lags, segment.before) if self.lags else None
+            completed, status = tm.check_timing(segment.stft, segment.mask, segment.configs, release=release)
             top.reset()
-            beams, tracker = top.run_segment(segment.stft, segment.mask, segment.configs)
+            beams, tracker = top.run_segment(segment.stft, segment.mask, segment.configs, release=release)
             if [f.index for f in tracker.completed] != completed or tracker.status != status:
                 raise AssertionError("%s: outcome differs from the timing check" % self.name)
             name = "seg%d" % index
@@ -266,6 +269,11 @@ class TopCase:
                       (name + "_status", status)]
             results.append((beams, tracker, top.flags))
         write_case_text(os.path.join(folder, "case.txt"), pairs)
+        if self.lags:
+            lines = ["lags %s" % self.lags]
+            for index, segment in enumerate(self.segments):
+                lines += ["seg%d_before %d %d" % (index, i, j) for i, j in sorted(segment.before.items())]
+            write_lines(os.path.join(folder, "release.txt"), lines)
         for check in self.checks:
             check(results)
         return results
@@ -388,8 +396,57 @@ def top_lost_masks():
     return case
 
 
+# played by the framing test with lags 000e: the bench anchors each mask frame to the STFT frame of its number among
+# the next two and sends it one cycle after that frame's bin 0 is accepted, or with e (every fourth mask frame) one
+# cycle after the bin 0 before it
+def top_accept_order():
+    case = TopCase("accept_order", lags="000e")
+    bank = scene_bank(random.Random(2009))
+    config = tm.config_word(iterations=1, output_shift=1)
+
+    def add(segment, number, masks=True, cut=None):
+        vectors, values = frame_data(bank)
+        segment.frame(number, vectors, values if masks else None, config, cut=cut)
+
+    # frame 0 cut at bin 100 by a new frame 0, after its own mask frame; the next mask frame 0 pairs with the new one
+    segment = case.segment()
+    add(segment, 0, cut=100 * tm.BEATS)
+    add(segment, 0)
+
+    # frame 2 (1 lost upstream) paired while its bin 0 waits for slot 0 behind the new frame 0
+    add(segment, 2)
+
+    # frame 0 without masks waits for slot 0 behind frame 2 when mask frame 1 comes: held, it passes frame 0 and
+    # then pairs with frame 1
+    add(segment, 0, masks=False)
+    add(segment, 1)
+
+    # frame 2 again, cut after 100 beats by a frame numbered 1 that is paired while it waits for slot 1 behind frame 1
+    add(segment, 2, masks=False, cut=100)
+    add(segment, 1)
+
+    # mask frames through the mask head before the cut and before their number comes again, which the bench gives
+    # with hundreds of cycles to spare
+    segment.before = {0: 1, 2: 5, 3: 6}
+
+    # frame 0 cut at bin 100 by frame 1 after its own mask frame, frame 1 cut after one beat by frame 2 while its bin 0
+    # waits for slot 1 behind frame 3: mask frame 2 pairs and nothing is discarded
+    segment = case.segment()
+    add(segment, 3)
+    add(segment, 0, cut=100 * tm.BEATS)
+    add(segment, 1, masks=False, cut=1)
+    add(segment, 2)
+    segment.before = {1: 2}
+
+    # frame 0 without masks cut one beat short by frame 1: broken at the port, so pairing frame 1 discards nothing
+    segment = case.segment()
+    add(segment, 0, masks=False, cut=tm.FRAME_BEATS - 1)
+    add(segment, 1)
+    return case
+
+
 TOP_CASES = [top_workload, top_basic, top_framing, top_pairing, top_config_per_frame, top_reset_split,
-             top_full_scale, top_lost_masks]
+             top_full_scale, top_lost_masks, top_accept_order]
 
 
 def top_summary(case, results):

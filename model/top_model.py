@@ -9,6 +9,8 @@ BINS = 256
 BEATS = 4
 FRAME_BEATS = BINS * BEATS
 SLICES = 4
+REGISTER_BEATS = 2
+STEPS = ("stft", "stft_head", "mask", "mask_head", "beam")
 
 STFT_FRAMING = 1
 MASK_FRAMING = 2
@@ -99,213 +101,276 @@ class Frame:
         self.number = number
         self.config = config
         self.words = []
-        self.vectors_done = False
         self.masks = []
-        self.mask_state = None
-        self.state = "receiving"
+        self.state = "alive"
+        self.masked = False
+        self.started = False
+        self.vectors_done = False
+        self.masks_done = False
         self.read = 0
 
     @property
     def parity(self):
         return self.number & 1
 
-    def alive(self):
-        return self.state in ("receiving", "complete")
+    def live(self):
+        return self.state in ("alive", "complete")
 
 
 class MaskFrame:
-    def __init__(self, number, target):
+    def __init__(self, number):
         self.number = number
-        self.target = target
-        self.count = 0
+        self.decision = None
+        self.target = None
+        self.count = 1
+
+    def kept(self):
+        return self.decision == "pair" and self.target.live()
+
+
+class Release:
+    def __init__(self, lags="0", before=None):
+        for code in lags:
+            if code not in "0e":
+                raise ValueError("lags letter %s has no order of acceptance" % code)
+        self.lags = lags
+        # mask frame i wholly through the mask head before bin 0 of STFT frame j is accepted, a timing that the
+        # bench gives but no order of release does
+        self.before = dict(before or {})
+
+    def gates(self, stft, mask):
+        starts = [k for k, beat in enumerate(stft) if beat.first]
+        numbers = [stft[k].frame for k in starts]
+        mask_starts = [k for k, beat in enumerate(mask) if beat.first]
+        mask_gates = {}
+        pointer = 0
+        for i, position in enumerate(mask_starts):
+            found = [j for j in range(pointer, min(pointer + 2, len(starts))) if numbers[j] == mask[position].frame]
+            if found:
+                anchor = found[0]
+                pointer = anchor + 1
+            else:
+                anchor = max(pointer - 1, 0)
+            mask_gates[position] = anchor + 1 if self.lags[i % len(self.lags)] == "0" else anchor
+        stft_gates = {}
+        for i, j in self.before.items():
+            end = mask_starts[i + 1] if i + 1 < len(mask_starts) else len(mask)
+            stft_gates[starts[j]] = max(end, stft_gates.get(starts[j], 0))
+        return mask_gates, stft_gates
 
 
 class FrameTracker:
-    def __init__(self, stft, mask, configs):
+    def __init__(self, stft, mask, configs, release=None):
         self.stft = stft
         self.mask = mask
         self.configs = configs
+        self.mask_gates, self.stft_gates = release.gates(stft, mask) if release else ({}, {})
         self.stft_index = 0
-        self.mask_index = 0
+        self.stft_register = []
         self.stft_frame = None
         self.stft_position = 0
         self.stft_dropping = True
+        self.stft_starts = 0
+        self.mask_index = 0
+        self.mask_register = []
         self.mask_frame = None
         self.mask_dropping = True
+        self.held = None
+        self.blocking = None
+        self.decision_due = False
         self.newest = None
         self.frames = []
-        self.held = []
         self.vector_slots = {}
         self.mask_slots = {}
         self.completed = []
         self.beam_queue = []
         self.status = 0
         self.events = []
+        self.steps = {"stft": self.stft_step, "stft_head": self.stft_head_step, "mask": self.mask_step,
+                      "mask_head": self.mask_head_step, "beam": self.beam_step}
+        self.checks = {"stft": self.stft_enabled, "stft_head": self.stft_head_enabled, "mask": self.mask_enabled,
+                       "mask_head": self.mask_head_enabled, "beam": self.beam_enabled}
 
-    # stft input
-
-    def stft_action(self):
-        beat = self.stft[self.stft_index]
-        if self.stft_dropping or self.stft_frame is None:
-            if beat.first:
-                return "start"
-            return "drop" if self.stft_dropping else "long"
-        if beat.first:
-            return "early"
-        return "store"
+    # stft port
 
     def stft_enabled(self):
-        if self.stft_index >= len(self.stft):
+        if self.stft_index >= len(self.stft) or len(self.stft_register) >= REGISTER_BEATS:
             return False
-        action = self.stft_action()
-        if action in ("start", "early"):
-            return self.slot_free(self.vector_slots, self.stft[self.stft_index].frame & 1, 0, self.stft_frame)
-        if action == "store" and self.stft_frame.state == "receiving":
-            k = self.stft_position // BEATS
-            return self.slot_free(self.vector_slots, self.stft_frame.parity, k, self.stft_frame)
-        return True
+        # a held mask frame is decided again in the cycle after a bin 0, before the next one can come
+        if self.stft[self.stft_index].first and self.decision_due:
+            return False
+        end = self.stft_gates.get(self.stft_index)
+        return end is None or self.mask_index - len(self.mask_register) >= end
 
     def stft_step(self):
         beat = self.stft[self.stft_index]
-        action = self.stft_action()
         self.stft_index += 1
-        if action == "drop":
-            return
-        if action == "long":
-            self.raise_status(STFT_FRAMING, "stft frame longer than 256 bins")
-            self.stft_dropping = True
-            return
-        if action == "early":
-            self.raise_status(STFT_FRAMING, "stft frame %d broken at beat %d" % (
-                self.stft_frame.index, self.stft_position))
-            if self.stft_frame.alive():
-                self.remove(self.stft_frame, "dropped")
-        if action in ("start", "early"):
+        if beat.first:
+            self.stft_starts += 1
+            if self.stft_frame is not None:
+                self.raise_status(STFT_FRAMING, "stft frame %d broken at beat %d" % (
+                    self.stft_frame.index, self.stft_position))
+                if self.stft_frame.live():
+                    self.remove(self.stft_frame, "broken")
             self.start_stft(beat)
             return
-        frame = self.stft_frame
-        if frame.state == "receiving":
-            self.vector_slots[(frame.parity, self.stft_position // BEATS)] = frame
-            frame.words.append(beat.data)
+        if self.stft_frame is None:
+            if not self.stft_dropping:
+                self.raise_status(STFT_FRAMING, "stft frame longer than 256 bins")
+                self.stft_dropping = True
+            self.stft_register.append((None, 0, 0))
+            return
+        self.stft_register.append((self.stft_frame, self.stft_position, beat.data))
         self.stft_position += 1
         if self.stft_position == FRAME_BEATS:
-            frame.vectors_done = True
             self.stft_frame = None
-            self.check_complete(frame)
 
     def start_stft(self, beat):
         if len(self.frames) >= len(self.configs):
             raise ValueError("more stft frames than configuration lines")
+
+        # a number used again while its frame is still filled or waits for masks
+        for frame in self.frames:
+            if frame.state == "alive" and frame.number == beat.frame:
+                self.remove(frame, "dropped")
+
         frame = Frame(len(self.frames), beat.frame, self.configs[len(self.frames)])
         self.frames.append(frame)
-        self.held.append(frame)
         self.newest = frame
         self.stft_frame = frame
-        self.stft_dropping = False
-        self.vector_slots[(frame.parity, 0)] = frame
-        frame.words.append(beat.data)
         self.stft_position = 1
-        self.events.append("stft frame %d number %d starts" % (frame.index, frame.number))
+        self.stft_dropping = False
+        self.stft_register.append((frame, 0, beat.data))
+        self.decision_due = self.held is not None
+        self.events.append("stft frame %d number %d accepted" % (frame.index, frame.number))
 
-    # mask input
+    # stft head
 
-    def mask_action(self):
-        beat = self.mask[self.mask_index]
-        if self.mask_dropping or self.mask_frame is None:
-            if beat.first:
-                return "start"
-            return "drop" if self.mask_dropping else "long"
-        if beat.first:
-            return "early"
-        return "store"
+    def stft_head_enabled(self):
+        if not self.stft_register:
+            return False
+        frame, position, _ = self.stft_register[0]
+        if frame is None or not frame.live():
+            return True
+        return self.slot_free(self.vector_slots, frame.parity, position // BEATS, frame)
 
-    def pairing(self, number):
-        for frame in self.held:
-            if frame.number == number and frame.mask_state is None and frame.alive():
-                return "pair", frame
-        if self.newest is None or (number - self.newest.number) % 4 == 1:
-            return "hold", None
-        return "drop", None
+    def stft_head_step(self):
+        frame, position, data = self.stft_register.pop(0)
+        if frame is None or not frame.live():
+            return
+        self.vector_slots[(frame.parity, position // BEATS)] = frame
+        frame.words.append(data)
+        if position == 0:
+            frame.started = True
+        if position == FRAME_BEATS - 1:
+            frame.vectors_done = True
+            self.check_complete(frame)
 
-    def passed(self):
-        return [frame for frame in self.held if frame.alive() and frame.mask_state is None]
+    # mask port
 
     def mask_enabled(self):
-        if self.mask_index >= len(self.mask):
-            return False
-        beat = self.mask[self.mask_index]
-        action = self.mask_action()
-        if action in ("start", "early"):
-            decision, frame = self.pairing(beat.frame)
-            if decision == "hold":
-                return bool(self.passed())
-            if decision == "pair":
-                broken = self.mask_frame.target if self.mask_frame is not None else None
-                return self.slot_free(self.mask_slots, frame.parity, 0, broken)
+        if self.decision_due:
             return True
-        if action == "store":
-            target = self.mask_frame.target
-            if target is not None and target.alive():
-                return self.slot_free(self.mask_slots, target.parity, self.mask_frame.count, target)
-        return True
+        if self.mask_index >= len(self.mask) or len(self.mask_register) >= REGISTER_BEATS:
+            return False
+        # nothing is taken behind a held bin 0 until the head has taken it
+        if self.blocking is not None:
+            return False
+        return self.stft_starts >= self.mask_gates.get(self.mask_index, 0)
 
     def mask_step(self):
+        if self.decision_due:
+            self.decision_due = False
+            self.decide(self.held)
+            return
         beat = self.mask[self.mask_index]
-        action = self.mask_action()
-        if action in ("start", "early") and self.pairing(beat.frame)[0] == "hold":
-            # the beat stays held, only the frames that it has passed are discarded
-            for frame in self.passed():
-                self.remove(frame, "discarded")
-            return
         self.mask_index += 1
-        if action == "drop":
+        if beat.first:
+            if self.mask_frame is not None:
+                self.raise_status(MASK_FRAMING, "mask frame broken at beat %d" % self.mask_frame.count)
+                target = self.mask_frame.target
+                if target is not None and target.state == "alive":
+                    self.remove(target, "discarded")
+            self.mask_frame = MaskFrame(beat.frame)
+            self.mask_dropping = False
+            self.mask_register.append((self.mask_frame, 0, beat.mask))
+            self.decide(self.mask_frame)
             return
-        if action == "long":
-            self.raise_status(MASK_FRAMING, "mask frame longer than 256 bins")
-            self.mask_dropping = True
+        if self.mask_frame is None:
+            if not self.mask_dropping:
+                self.raise_status(MASK_FRAMING, "mask frame longer than 256 bins")
+                self.mask_dropping = True
+            self.mask_register.append((None, 0, 0))
             return
-        if action == "early":
-            self.raise_status(MASK_FRAMING, "mask frame broken at beat %d" % self.mask_frame.count)
-            target = self.mask_frame.target
-            if target is not None and target.alive():
-                self.remove(target, "discarded")
-        if action in ("start", "early"):
-            self.start_mask(beat)
-            return
-        self.store_mask(beat)
-
-    def start_mask(self, beat):
-        decision, frame = self.pairing(beat.frame)
-        self.mask_dropping = False
-        if decision == "drop":
-            self.raise_status(MASK_DROPPED, "mask frame number %d dropped" % beat.frame)
-            self.mask_frame = MaskFrame(beat.frame, None)
-        else:
-            frame.mask_state = "receiving"
-            self.mask_frame = MaskFrame(beat.frame, frame)
-            self.events.append("mask frame number %d paired with stft frame %d" % (beat.frame, frame.index))
-            for older in list(self.held):
-                if older.index < frame.index and older.alive() and older.mask_state != "done":
-                    self.remove(older, "discarded")
-        self.store_mask(beat)
-
-    def store_mask(self, beat):
         current = self.mask_frame
-        target = current.target
-        if target is not None and target.alive():
-            self.mask_slots[(target.parity, current.count)] = target
-            target.masks.append(beat.mask)
+        self.mask_register.append((current, current.count, beat.mask))
         current.count += 1
         if current.count == BINS:
-            if target is not None and target.alive():
-                target.mask_state = "done"
-                self.check_complete(target)
             self.mask_frame = None
+
+    def decide(self, mask_frame):
+        number = mask_frame.number
+        matches = [f for f in self.frames if f.state == "alive" and f.number == number and not f.masked]
+        if matches:
+            frame = matches[0]
+            mask_frame.decision = "pair"
+            mask_frame.target = frame
+            frame.masked = True
+            self.held = None
+            self.events.append("mask frame number %d paired with stft frame %d" % (number, frame.index))
+
+            # older frames without masks are passed
+            for older in self.frames[:frame.index]:
+                if older.state == "alive" and not older.masked:
+                    self.remove(older, "discarded")
+        elif self.newest is None or (number - self.newest.number) % 4 == 1:
+            if self.held is None:
+                self.events.append("mask frame number %d held" % number)
+            mask_frame.decision = "hold"
+            self.held = mask_frame
+            self.blocking = mask_frame
+
+            # the mask stream is ahead of every frame without masks
+            for frame in self.frames:
+                if frame.state == "alive" and not frame.masked:
+                    self.remove(frame, "discarded")
+        else:
+            mask_frame.decision = "drop"
+            self.held = None
+            self.raise_status(MASK_DROPPED, "mask frame number %d dropped" % number)
+
+    # mask head
+
+    def mask_head_enabled(self):
+        if not self.mask_register:
+            return False
+        mask_frame, k, _ = self.mask_register[0]
+        if mask_frame is None:
+            return True
+        if not mask_frame.kept():
+            return mask_frame.decision != "hold"
+        target = mask_frame.target
+        if k == 0 and not target.started:
+            return False
+        return self.slot_free(self.mask_slots, target.parity, k, target)
+
+    def mask_head_step(self):
+        mask_frame, k, value = self.mask_register.pop(0)
+        if mask_frame is not None and mask_frame is self.blocking:
+            self.blocking = None
+        if mask_frame is None or not mask_frame.kept():
+            return
+        target = mask_frame.target
+        self.mask_slots[(target.parity, k)] = target
+        target.masks.append(value)
+        if k == BINS - 1:
+            target.masks_done = True
+            self.check_complete(target)
 
     # completion and beam reads
 
     def check_complete(self, frame):
-        if frame.state == "receiving" and frame.vectors_done and frame.mask_state == "done":
+        if frame.state == "alive" and frame.vectors_done and frame.masks_done:
             frame.state = "complete"
             self.completed.append(frame)
             self.beam_queue.append(frame)
@@ -323,10 +388,8 @@ class FrameTracker:
         frame.read += 1
         if frame.read == BINS:
             self.beam_queue.pop(0)
-            self.held.remove(frame)
 
     def slot_free(self, slots, parity, k, frame):
-        # a frame that the same beat breaks gives its slots up first
         owner = slots.get((parity, k))
         return owner is None or owner is frame
 
@@ -335,12 +398,10 @@ class FrameTracker:
         if state == "discarded":
             self.raise_status(STFT_DISCARDED, "stft frame %d discarded" % frame.index)
         else:
-            self.events.append("stft frame %d dropped" % frame.index)
+            self.events.append("stft frame %d %s" % (frame.index, state))
         for slots in (self.vector_slots, self.mask_slots):
             for key in [key for key, owner in slots.items() if owner is frame]:
                 del slots[key]
-        if frame in self.held:
-            self.held.remove(frame)
 
     def raise_status(self, bit, text):
         self.status |= bit
@@ -348,25 +409,35 @@ class FrameTracker:
 
     # schedule
 
+    def enabled(self):
+        return [name for name in STEPS if self.checks[name]()]
+
+    def step(self, name):
+        if not self.checks[name]():
+            raise ValueError("%s is not enabled" % name)
+        self.steps[name]()
+
     def run(self, policy):
-        steps = {"stft": self.stft_step, "mask": self.mask_step, "beam": self.beam_step}
-        checks = {"stft": self.stft_enabled, "mask": self.mask_enabled, "beam": self.beam_enabled}
         while True:
-            enabled = [name for name in ("stft", "mask", "beam") if checks[name]()]
-            if not enabled:
+            name = policy(lambda name: self.checks[name]())
+            if name is None:
                 break
-            steps[policy(enabled)]()
+            self.steps[name]()
         if self.stft_index < len(self.stft) or self.mask_index < len(self.mask):
             raise Deadlock("stalled at stft beat %d of %d, mask beat %d of %d" % (
                 self.stft_index, len(self.stft), self.mask_index, len(self.mask)))
         return self
 
 
+# a policy is given the test of whether a step is enabled and names the next step, or None when none is
 def priority_policy(order):
+    names = tuple(order) + tuple(name for name in STEPS if name not in order)
+
     def choose(enabled):
-        for name in order:
-            if name in enabled:
+        for name in names:
+            if enabled(name):
                 return name
+        return None
     return choose
 
 
@@ -375,39 +446,48 @@ def random_policy(seed, burst=64):
     state = {"name": None, "left": 0}
 
     def choose(enabled):
-        if state["name"] in enabled and state["left"] > 0:
+        if state["left"] > 0 and state["name"] is not None and enabled(state["name"]):
             state["left"] -= 1
             return state["name"]
-        state["name"] = rng.choice(enabled)
+        names = [name for name in STEPS if enabled(name)]
+        if not names:
+            return None
+        state["name"] = rng.choice(names)
         state["left"] = rng.randrange(burst)
         return state["name"]
     return choose
 
 
+# ports ahead of the heads and behind them, each input ahead of the other, the beam early and late
+ORDERS = [("stft", "mask", "stft_head", "mask_head", "beam"), ("mask", "stft", "mask_head", "stft_head", "beam"),
+          ("stft_head", "mask_head", "beam", "stft", "mask"), ("mask_head", "stft_head", "beam", "mask", "stft"),
+          ("beam", "stft", "stft_head", "mask", "mask_head"), ("beam", "mask", "mask_head", "stft", "stft_head"),
+          ("stft", "stft_head", "beam", "mask", "mask_head"), ("mask", "mask_head", "beam", "stft", "stft_head")]
+
+
 def policies(count=24):
-    orders = [("stft", "mask", "beam"), ("mask", "stft", "beam"), ("beam", "stft", "mask"),
-              ("beam", "mask", "stft"), ("stft", "beam", "mask"), ("mask", "beam", "stft")]
-    out = [priority_policy(order) for order in orders]
+    out = [priority_policy(order) for order in ORDERS]
     out += [random_policy(seed, burst) for seed in range(count) for burst in (1, 300)]
     return out
 
 
-def frame_outcome(stft, mask, configs, policy):
-    tracker = FrameTracker(stft, mask, configs).run(policy)
-    return tracker
+def frame_outcome(stft, mask, configs, policy, release=None):
+    return FrameTracker(stft, mask, configs, release).run(policy)
 
 
 def outcome_key(tracker):
     return [f.index for f in tracker.completed], tracker.status
 
 
-def check_timing(stft, mask, configs, count=24):
+def check_timing(stft, mask, configs, count=24, release=None):
     reference = None
     for policy in policies(count):
-        key = outcome_key(frame_outcome(stft, mask, configs, policy))
+        tracker = frame_outcome(stft, mask, configs, policy, release)
+        key = outcome_key(tracker)
+        masks = [f.masks for f in tracker.completed]
         if reference is None:
-            reference = key
-        elif key != reference:
+            reference, reference_masks = key, masks
+        elif key != reference or masks != reference_masks:
             raise AssertionError("outcome depends on timing: %s against %s" % (key, reference))
     return reference
 
@@ -432,8 +512,8 @@ class Top:
         self.slices = [sm.Slice() for _ in range(SLICES)]
         self.flags = 0
 
-    def run_segment(self, stft, mask, configs, policy=None):
-        tracker = frame_outcome(stft, mask, configs, policy or priority_policy(("stft", "mask", "beam")))
+    def run_segment(self, stft, mask, configs, policy=None, release=None):
+        tracker = frame_outcome(stft, mask, configs, policy or priority_policy(ORDERS[0]), release)
         beams = []
         for frame in tracker.completed:
             beams += self.beam_frame(frame)
@@ -473,14 +553,31 @@ def read_segment(folder, index):
     return stft, mask, read_words(name + "config.hex"), read_words(name + "beam.hex")
 
 
+# the bench's lags letters and the timing that a segment needs beyond them, for cases that are played with them
+def read_release(folder, segments):
+    path = os.path.join(folder, "release.txt")
+    if not os.path.exists(path):
+        return [None] * segments
+    lags = "0"
+    before = [{} for _ in range(segments)]
+    with open(path) as handle:
+        for key, *values in (line.split() for line in handle if line.strip()):
+            if key == "lags":
+                lags = values[0]
+            else:
+                before[int(key.split("_")[0][3:])][int(values[0])] = int(values[1])
+    return [Release(lags, pairs) for pairs in before]
+
+
 def check_case(folder, events=False):
     text = read_case_text(folder)
+    releases = read_release(folder, text["segments"])
     top = Top()
     failures = 0
     for index in range(text["segments"]):
         stft, mask, configs, expected = read_segment(folder, index)
         top.reset()
-        beams, tracker = top.run_segment(stft, mask, configs)
+        beams, tracker = top.run_segment(stft, mask, configs, release=releases[index])
         got = [beam_word(*b) for b in beams]
         if events:
             for line in tracker.events:

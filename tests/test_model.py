@@ -219,13 +219,14 @@ def test_slice_case(name, bad):
 def test_top_case(name, bad):
     folder = os.path.join(CASES, "top", name)
     text = tm.read_case_text(folder)
+    releases = tm.read_release(folder, text["segments"])
     top = tm.Top()
     for index in range(text["segments"]):
         stft, mask, configs, expected = tm.read_segment(folder, index)
         if bad:
             expected[100] ^= 1 << 16
         top.reset()
-        beams, tracker = top.run_segment(stft, mask, configs, tm.random_policy(index))
+        beams, tracker = top.run_segment(stft, mask, configs, tm.random_policy(index), releases[index])
         prefix = "seg%d_" % index
         assert [len(stft), len(mask), len(beams), len(configs)] == [
             text[prefix + key] for key in ("stft", "mask", "beam", "frames")]
@@ -238,12 +239,13 @@ def test_top_case(name, bad):
 def test_top_case_timing(name, bad):
     folder = os.path.join(CASES, "top", name)
     text = tm.read_case_text(folder)
+    releases = tm.read_release(folder, text["segments"])
     for index in range(text["segments"]):
         stft, mask, configs, _ = tm.read_segment(folder, index)
         if bad:
             # a mask frame for the last stft frame's successor is held for ever
             mask = mask + tm.mask_beats((stft[-1].frame + 1) & 3, [0] * tm.BINS)
-        _, status = tm.check_timing(stft, mask, configs, count=4)
+        _, status = tm.check_timing(stft, mask, configs, count=4, release=releases[index])
         assert status == text["seg%d_status" % index]
 
 
@@ -338,9 +340,125 @@ def test_lost_masks(bad):
     if bad:
         mask = tm.mask_beats(1, [2] * 256) + mask
     # mask frame 2 must come behind stft frame 1. Ahead of it (d = 2) it is dropped and the block stops.
-    for order in (("stft", "mask", "beam"), ("stft", "beam", "mask"), ("beam", "stft", "mask")):
+    orders = [("stft", "stft_head", "mask", "mask_head", "beam"), ("stft", "stft_head", "beam", "mask", "mask_head"),
+              ("beam", "stft", "stft_head", "mask", "mask_head")]
+    for order in orders:
         tracker = tm.FrameTracker(stft, mask, configs).run(tm.priority_policy(order))
         assert tm.outcome_key(tracker) == ([2, 3], tm.STFT_DISCARDED)
+
+
+# order of acceptance at the ports
+
+def stream(spec):
+    stft = []
+    configs = []
+    x = [[(k, -k)] * sm.MICS for k in range(tm.BINS)]
+    for number, beats in spec:
+        stft += tm.frame_beats(number, x)[:beats]
+        configs.append(tm.config_word(iterations=1))
+    return stft, configs
+
+
+def masks(*numbers):
+    return [beat for number in numbers for beat in tm.mask_beats(number, [number + 1] * tm.BINS)]
+
+
+def advance(tracker, stft_at, mask_at, exclude=()):
+    # every enabled step, the ports no further than the given beats
+    while True:
+        names = [name for name in tracker.enabled() if name not in exclude and
+                 not (name == "stft" and tracker.stft_index >= stft_at) and
+                 not (name == "mask" and tracker.mask_index >= mask_at)]
+        if not names:
+            return tracker
+        tracker.step(names[0])
+
+
+def finish(tracker):
+    return tm.outcome_key(tracker.run(tm.priority_policy(tm.ORDERS[0])))
+
+
+@modes
+def test_pairing_while_bin0_waits(bad):
+    stft, configs = stream([(3, None), (1, None)])
+    mask = masks(3, 2 if bad else 1)
+    tracker = advance(tm.FrameTracker(stft, mask, configs), tm.FRAME_BEATS + 1, tm.BINS, exclude=("beam",))
+
+    # bin 0 of frame 1 waits for slot 1 behind frame 3, unread, when mask frame 1 comes
+    tracker.step("mask")
+    assert not tracker.frames[1].started and tracker.frames[1].masked
+    assert finish(tracker) == ([0, 1], 0)
+    assert tm.check_timing(stft, mask, configs, count=4, release=tm.Release("0")) == ([0, 1], 0)
+
+
+@modes
+def test_break_at_acceptance(bad):
+    stft, configs = stream([(0, None if bad else 400), (0, None)])
+    mask = masks(0, 0)
+    tracker = advance(tm.FrameTracker(stft, mask, configs), 400, tm.BINS)
+
+    # the first beat of the new frame 0 breaks the cut one while it still waits in the input register
+    tracker.step("stft")
+    assert tracker.frames[0].state == "broken" and not tracker.frames[1].started
+    tracker.step("mask")
+    assert tracker.frames[1].masked and tracker.status == tm.STFT_FRAMING
+    assert finish(tracker) == ([1], tm.STFT_FRAMING)
+    release = tm.Release("0", {0: 1})
+    assert tm.check_timing(stft, mask, configs, count=4, release=release) == ([1], tm.STFT_FRAMING)
+
+
+@modes
+def test_hold_passes_waiting_frame(bad):
+    stft, configs = stream([(1, None), (2 if bad else 3, None), (0, None)])
+    mask = masks(1, 0)
+    tracker = advance(tm.FrameTracker(stft, mask, configs), tm.FRAME_BEATS + 1, tm.BINS, exclude=("beam",))
+
+    # mask frame 0 is one ahead of frame 3, whose bin 0 waits for slot 1 behind frame 1
+    tracker.step("mask")
+    assert tracker.held is not None and tracker.frames[1].state == "discarded"
+    assert not tracker.frames[1].started
+    assert finish(tracker) == ([0, 2], tm.STFT_DISCARDED)
+    assert tm.check_timing(stft, mask, configs, count=4, release=tm.Release("e")) == ([0, 2], tm.STFT_DISCARDED)
+
+
+@modes
+def test_two_breaks_discard_nothing(bad):
+    stft, configs = stream([(0, 400), (1, None if bad else 1), (2, None)])
+    mask = masks(0, 2)
+    tracker = advance(tm.FrameTracker(stft, mask, configs), 400, tm.BINS)
+
+    # frame 0 broken by frame 1, frame 1 by frame 2, both first beats still in the input register
+    tracker.step("stft")
+    tracker.step("stft")
+    tracker.step("mask")
+    assert [f.state for f in tracker.frames] == ["broken", "broken", "alive"]
+    assert finish(tracker) == ([2], tm.STFT_FRAMING)
+    release = tm.Release("0", {0: 1})
+    assert tm.check_timing(stft, mask, configs, count=4, release=release) == ([2], tm.STFT_FRAMING)
+
+
+@modes
+def test_same_edge_mask_first(bad):
+    stft, configs = stream([(0, None), (2, None)])
+    mask = masks(0, 2)
+    tracker = advance(tm.FrameTracker(stft, mask, configs), tm.FRAME_BEATS, tm.BINS)
+
+    # bin 0 of frame 2 and of mask frame 2 taken at one edge: the mask is decided against frame 0
+    for name in ("stft", "mask") if bad else ("mask", "stft"):
+        tracker.step(name)
+    assert tracker.status == tm.MASK_DROPPED and not tracker.frames[1].masked
+
+
+@modes
+def test_number_used_again(bad):
+    stft, configs = stream([(0, None), (2 if bad else 0, None)])
+    mask = masks(0)
+    tracker = advance(tm.FrameTracker(stft, mask, configs), tm.FRAME_BEATS + 1, 0)
+
+    # frame 0 waits for its masks when the number comes again: dropped without a status bit, slots freed
+    assert tracker.frames[0].state == "dropped" and tracker.status == 0
+    assert tracker.frames[0] not in tracker.vector_slots.values()
+    assert finish(tracker) == ([1], 0)
 
 
 @modes
