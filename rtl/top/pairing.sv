@@ -61,46 +61,65 @@ module pairing (
   logic       mask_start;
   logic       mask_body;
   logic [3:0] broken_pair;
-  logic [3:0] alive_now;
 
   assign mask_start = mask_accept && mask_first;
   assign mask_body = mask_accept && !mask_first;
   assign broken_pair = (mask_start && mask_state == FRAME && target_valid && alive[target] &&
                         generation[target] == target_generation) ? 4'(1) << target : 4'd0;
-  assign alive_now = alive & ~broken_pair;
 
-  // decision, on a new bin 0 or again for the held one
-  logic       decide;
-  logic [1:0] number;
-  logic [1:0] distance;
-  logic       match;
-  logic       hold;
+  // decisions for every number, from the state alone, so that the ports only select; a frame that a new bin 0
+  // breaks is paired already, so it never counts here
+  logic [3:0] unmasked;
+  logic [3:0] match_by;
+  logic [3:0] hold_by;
+  logic [3:0] overtaken_by [4];
+
+  assign unmasked = alive & ~masked;
+  for (genvar n = 0; n < 4; n++) begin : g_number
+    assign match_by[n] = unmasked[n];
+    assign hold_by[n] = !unmasked[n] && (!seen || 2'(n) - newest == 2'd1);
+    for (genvar k = 0; k < 4; k++) begin : g_older
+      assign overtaken_by[n][k] = unmasked[k] && older[k][n];
+    end
+  end
+
+  // decision on a new bin 0, or again for the held one
+  logic       start_pair;
+  logic       start_hold;
+  logic       again_pair;
+  logic       again_hold;
   logic       pair_now;
   logic       hold_now;
   logic       drop_now;
-  logic [3:0] unmasked;
   logic [3:0] passed;
   logic [3:0] overtaken;
+  logic [3:0] paired;
 
-  assign decide = mask_start || holding;
-  assign number = mask_start ? mask_frame : held_number;
-  assign distance = number - newest;
-  assign match = alive_now[number] && !masked[number];
-  assign hold = !match && (!seen || distance == 2'd1);
-  assign pair_now = decide && match;
-  assign hold_now = decide && hold;
-  assign drop_now = decide && !match && !hold;
+  assign start_pair = mask_start && match_by[mask_frame];
+  assign start_hold = mask_start && hold_by[mask_frame];
+  assign again_pair = holding && match_by[held_number];
+  assign again_hold = holding && hold_by[held_number];
+  assign pair_now = start_pair || again_pair;
+  assign hold_now = start_hold || again_hold;
+  assign drop_now = (mask_start || holding) && !pair_now && !hold_now;
 
-  assign unmasked = alive_now & ~masked;
   assign passed = hold_now ? unmasked : 4'd0;
-  for (genvar k = 0; k < 4; k++) begin : g_overtaken
-    assign overtaken[k] = pair_now && unmasked[k] && older[k][number];
-  end
+  assign overtaken = start_pair ? overtaken_by[mask_frame] : again_pair ? overtaken_by[held_number] : 4'd0;
+  assign paired = start_pair ? 4'(1) << mask_frame : again_pair ? 4'(1) << held_number : 4'd0;
 
-  assign mask_tag = {mask_start && hold, match, generation[mask_frame]};
-  assign mask_block = (mask_start && hold) || holding || (held_decided && !held_taken);
-  assign frame_discarded = |(broken_pair | passed | overtaken);
-  assign mask_dropped = drop_now;
+  assign mask_tag = {start_hold, match_by[mask_frame], generation[mask_frame]};
+  assign mask_block = start_hold || holding || (held_decided && !held_taken);
+
+  // status events a cycle later, off the port paths
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frame_discarded <= 1'b0;
+      mask_dropped <= 1'b0;
+    end else begin
+      frame_discarded <= |(broken_pair | passed | overtaken);
+      mask_dropped <= drop_now;
+    end
+  end
 
   // frames, mask first, STFT second
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -111,8 +130,8 @@ module pairing (
       newest <= '0;
       seen <= 1'b0;
     end else begin
-      alive <= (alive_now & ~passed & ~overtaken & ~stft_broken) | stft_started;
-      masked <= (masked | (pair_now ? 4'(1) << number : 4'd0)) & ~stft_started;
+      alive <= (alive & ~broken_pair & ~passed & ~overtaken & ~stft_broken) | stft_started;
+      masked <= (masked | paired) & ~stft_started;
       generation <= generation ^ stft_started;
       if (stft_start) begin
         newest <= stft_frame;
@@ -163,31 +182,39 @@ module pairing (
     if (!core_rst_n) begin
       mask_state <= DROP;
       mask_count <= '0;
-      target_valid <= 1'b0;
-      target <= '0;
-      target_generation <= 1'b0;
     end else if (mask_start) begin
       mask_state <= FRAME;
       mask_count <= 8'd1;
-      target_valid <= match;
-      target <= mask_frame;
-      target_generation <= generation[mask_frame];
-    end else if (holding && pair_now) begin
-      target_valid <= 1'b1;
-      target <= held_number;
-      target_generation <= generation[held_number];
     end else if (mask_body) begin
       case (mask_state)
         FRAME: begin
           mask_count <= mask_count + 8'd1;
           if (mask_count == 8'd255) begin
             mask_state <= BETWEEN;
-            target_valid <= 1'b0;
           end
         end
         BETWEEN: mask_state <= DROP;
         default: ;
       endcase
+    end
+  end
+
+  // the STFT frame of the mask frame at the port, until its last beat
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      target_valid <= 1'b0;
+      target <= '0;
+      target_generation <= 1'b0;
+    end else if (mask_start) begin
+      target_valid <= start_pair;
+      target <= mask_frame;
+      target_generation <= generation[mask_frame];
+    end else if (again_pair) begin
+      target_valid <= 1'b1;
+      target <= held_number;
+      target_generation <= generation[held_number];
+    end else if (mask_body && mask_state == FRAME && mask_count == 8'd255) begin
+      target_valid <= 1'b0;
     end
   end
 
@@ -201,12 +228,12 @@ module pairing (
       held_generation <= 1'b0;
     end else begin
       if (mask_start) begin
-        holding <= hold;
+        holding <= start_hold;
         held_number <= mask_frame;
-      end else if (holding && !hold) begin
+      end else if (holding && !again_hold) begin
         holding <= 1'b0;
         held_decided <= 1'b1;
-        held_pair <= match;
+        held_pair <= again_pair;
         held_generation <= generation[held_number];
       end
       if (held_taken) begin
