@@ -147,7 +147,8 @@ Mask input
      - 2
      - Frame number modulo 4, constant over a frame
 
-A mask frame is 256 beats, one per bin, in bin order. Framing errors are detected as for STFT frames, on dropped mask
+A mask frame is 256 beats, one per bin, in bin order. ``mask_ready`` is 0 in the cycle after each accepted beat with
+``mask_first`` = 1, while the block decides on the frame. Framing errors are detected as for STFT frames, on dropped mask
 frames too. A broken mask frame sets ``MASK_FRAMING``. Masks may arrive up to one hop after the STFT frame of the same number and may arrive before it.
 
 Pairing of frames
@@ -179,8 +180,8 @@ which the beats were accepted at the ports, whatever time a beat then waits in t
 
 * an STFT frame counts as N, and as held, from the acceptance of its bin 0, also while that beat waits for its slot;
 * a framing error counts from the acceptance of the beat that makes it, so a broken frame holds nothing from then on;
-* a mask frame's decision is taken at the acceptance of its bin 0, and for a held mask frame again in the cycle after
-  each STFT bin 0 is accepted;
+* a mask frame's decision is taken as at the acceptance of its bin 0, and for a held mask frame again after each STFT
+  bin 0 that is accepted;
 * an STFT beat and a mask beat accepted at the same ``clk`` edge are taken in the order mask first, STFT second.
 
 The mask stream may run at most one frame ahead of the STFT stream. A mask frame two ahead (d = 2) cannot be told from

@@ -108,14 +108,15 @@ module figeac_bf (
 
   // pairing at the ports
   logic        stft_generation;
-  logic [2:0]  mask_tag;
   logic        mask_block;
-  logic        held_taken;
-  logic        held_decided;
-  logic        held_pair;
-  logic        held_generation;
+  logic        decision_valid;
+  logic        decision_pair;
+  logic        decision_generation;
+  logic        decision_taken;
   logic [3:0]  alive;
   logic [3:0]  generation;
+  logic [3:0]  alive_view;
+  logic [3:0]  generation_view;
   logic        frame_discarded;
   logic        mask_dropped;
 
@@ -129,14 +130,15 @@ module figeac_bf (
     .mask_accept     (mask_valid && mask_ready),
     .mask_first      (mask_first),
     .mask_frame      (mask_frame),
-    .mask_tag        (mask_tag),
     .mask_block      (mask_block),
-    .held_taken      (held_taken),
-    .held_decided    (held_decided),
-    .held_pair       (held_pair),
-    .held_generation (held_generation),
+    .decision_valid  (decision_valid),
+    .decision_pair   (decision_pair),
+    .decision_generation (decision_generation),
+    .decision_taken  (decision_taken),
     .alive           (alive),
     .generation      (generation),
+    .alive_view      (alive_view),
+    .generation_view (generation_view),
     .frame_discarded (frame_discarded),
     .mask_dropped    (mask_dropped)
   );
@@ -170,8 +172,8 @@ module figeac_bf (
     .stft_frame    (stft_frame),
     .stft_ready    (stft_ready),
     .stft_generation (stft_generation),
-    .alive         (alive),
-    .generation    (generation),
+    .alive_view    (alive_view),
+    .generation_view (generation_view),
     .pending_valid    (pending_valid),
     .slot_limit_0  (slot_limit_0),
     .slot_limit_1  (slot_limit_1),
@@ -206,12 +208,11 @@ module figeac_bf (
     .mask_first    (mask_first),
     .mask_frame    (mask_frame),
     .mask_ready    (mask_ready),
-    .mask_tag      (mask_tag),
     .mask_block    (mask_block),
-    .held_taken    (held_taken),
-    .held_decided  (held_decided),
-    .held_pair     (held_pair),
-    .held_generation (held_generation),
+    .decision_valid (decision_valid),
+    .decision_pair (decision_pair),
+    .decision_generation (decision_generation),
+    .decision_taken (decision_taken),
     .alive         (alive),
     .generation    (generation),
     .pending_valid    (pending_valid),

@@ -8,12 +8,11 @@ module mask_in (
   input  logic       mask_first,
   input  logic [1:0] mask_frame,
   output logic       mask_ready,
-  input  logic [2:0] mask_tag,
   input  logic       mask_block,
-  output logic       held_taken,
-  input  logic       held_decided,
-  input  logic       held_pair,
-  input  logic       held_generation,
+  input  logic       decision_valid,
+  input  logic       decision_pair,
+  input  logic       decision_generation,
+  output logic       decision_taken,
   input  logic [3:0] alive,
   input  logic [3:0] generation,
   input  logic [1:0] pending_valid,
@@ -32,7 +31,7 @@ module mask_in (
   output logic [7:0] write_data
 );
 
-  localparam int BEAT_BITS = 14;
+  localparam int BEAT_BITS = 11;
 
   typedef enum logic [1:0] {
     DROP,
@@ -55,7 +54,7 @@ module mask_in (
   logic                 main_clk;
   logic                 skid_clk;
 
-  assign port_beat = {mask_tag, mask_frame, mask_first, mask_data};
+  assign port_beat = {mask_frame, mask_first, mask_data};
   assign accept = mask_valid && mask_ready;
   assign main_free = !main_valid || pop;
   assign main_load = main_free && (skid_valid || accept);
@@ -72,7 +71,8 @@ module mask_in (
         main_valid <= skid_valid || accept;
       end
       skid_valid <= skid_valid_next;
-      mask_ready <= started && !skid_valid_next && !mask_block;
+      // a cycle off after each bin 0, while the pairing unit decides on it
+      mask_ready <= started && !skid_valid_next && !(accept && mask_first) && !mask_block;
     end
   end
 
@@ -98,14 +98,10 @@ module mask_in (
     skid_beat <= port_beat;
   end
 
-  // pairing on bin 0, decided at the port
+  // pairing on bin 0, decided from the port
   logic       head_first;
   logic [1:0] head_frame;
   logic       head_lane;
-  logic       head_held;
-  logic       decided;
-  logic       pair;
-  logic       target_generation;
   logic       target_alive;
   logic       target_started;
   logic [8:0] start_limit;
@@ -113,13 +109,9 @@ module mask_in (
   assign head_first = main_beat[8];
   assign head_frame = main_beat[10:9];
   assign head_lane = head_frame[0];
-  assign head_held = main_beat[13];
-  assign decided = !head_held || held_decided;
-  assign pair = head_held ? held_pair : main_beat[12];
-  assign target_generation = head_held ? held_generation : main_beat[11];
-  assign target_alive = alive[head_frame] && generation[head_frame] == target_generation;
+  assign target_alive = alive[head_frame] && generation[head_frame] == decision_generation;
   assign target_started = pending_valid[head_lane] && pending_high[head_lane] == head_frame[1] &&
-                          pending_generation[head_lane] == target_generation;
+                          pending_generation[head_lane] == decision_generation;
   assign start_limit = head_lane ? slot_limit_1 : slot_limit_0;
 
   // framing
@@ -145,9 +137,10 @@ module mask_in (
   assign head_body = main_valid && !head_first && state == FRAME;
 
   // a paired frame waits until its STFT frame has started at the other head
-  assign start_write = head_start && decided && pair && target_alive && target_started && start_limit != 9'd0;
-  assign start_skip = head_start && decided && !(pair && target_alive);
-  assign held_taken = head_held && (start_write || start_skip);
+  assign start_write = head_start && decision_valid && decision_pair && target_alive && target_started &&
+                       start_limit != 9'd0;
+  assign start_skip = head_start && decision_valid && !(decision_pair && target_alive);
+  assign decision_taken = start_write || start_skip;
 
   // the frame that these masks belong to may be dropped or discarded on the way
   assign keep = paired && pending_valid[parity] && pending_masked[parity];

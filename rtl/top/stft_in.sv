@@ -9,8 +9,8 @@ module stft_in (
   input  logic [1:0]  stft_frame,
   output logic        stft_ready,
   input  logic        stft_generation,
-  input  logic [3:0]  alive,
-  input  logic [3:0]  generation,
+  input  logic [3:0]  alive_view,
+  input  logic [3:0]  generation_view,
   input  logic [1:0]  pending_valid,
   input  logic [8:0]  slot_limit_0,
   input  logic [8:0]  slot_limit_1,
@@ -118,7 +118,7 @@ module stft_in (
   assign head_first = main_beat[64];
   assign head_frame = main_beat[66:65];
   assign head_generation = main_beat[67];
-  assign head_alive = alive[head_frame] && generation[head_frame] == head_generation;
+  assign head_alive = alive_view[head_frame] && generation_view[head_frame] == head_generation;
 
   assign head_start = main_valid && head_first && state != FRAME;
   assign head_early = main_valid && head_first && state == FRAME;
