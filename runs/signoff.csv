@@ -1,17 +1,17 @@
 name,figure,value
 bf_slice,bench_bin_cycles,2890
-bf_slice,cell_area_um2,931537
+bf_slice,cell_area_um2,886692
 bf_slice,core_area_um2,3.84874e+06
 bf_slice,die_area_um2,3.913e+06
 bf_slice,excepted_endpoints,0
 bf_slice,exceptions,1
-bf_slice,hold_slack_ns,0.067864
+bf_slice,hold_slack_ns,0.030156
 bf_slice,period_ns,11.428
-bf_slice,power_mw,23.546
-bf_slice,setup_slack_ns,0.576988
-bf_slice,synth_cells,46859
-bf_slice,timed_endpoints,27908
-bf_slice,wire_length_um,2.3958e+06
+bf_slice,power_mw,15.6755
+bf_slice,setup_slack_ns,0.184005
+bf_slice,synth_cells,47380
+bf_slice,timed_endpoints,27940
+bf_slice,wire_length_um,2.37394e+06
 figeac_bf,bench_bin_cycles,2890
 figeac_bf,bench_cycles,188592
 figeac_bf,cell_area_um2,436857
