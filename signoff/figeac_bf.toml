@@ -1,5 +1,8 @@
 include = ["signoff/figeac_bf.limits.toml", "signoff/figeac_bf.sources.toml"]
 design = "design.json"
+# every tool's time-out times six: in run C10 the routing check's second tiling of the whole top ran past 30 minutes
+# (the default three times) beside the slice's release run, and a check that times out fails
+patience = 6
 
 # the routed database is the flow's ECO variant (flow.mk, stage NAME-eco); the ECO itself reads
 # sign-off's extraction of the base variant, named by -D routed=base
