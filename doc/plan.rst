@@ -456,6 +456,11 @@ With four slices at C9's figure and the top's own 9.7 mW of release 1.1, the blo
 release 1.1's. A trial that rebuilt C9's top with the fixed scripts and the stock tree (run C9b) read 72.382 mW in
 sign-off's power check and passed the flat clock report; the release needs the figure from one whole run.
 
+Run C10, the third whole run, built C9's slice again (the same figures) and the top with the stock tree and the mends
+of its pairing unit: the slice signed off at C9's 15.676 mW and the top's power check read 10.42 mW for its own cells, about 73.1 mW for
+the block, 70.4% of release 1.1's (README, "Targets against measured results"; the top's whole sign-off was still
+running when this was written).
+
 RTL freeze
 ----------
 
@@ -469,7 +474,12 @@ database and final netlist as R3, byte for byte. The same runs called for one be
 outputs before its first reset) and none other in ``rtl/``; every other miss lay in the clock tree, the repair or the
 constraints. A later change to ``rtl/`` needs the report line that calls for it. After release 1.1, the power work of the next release
 changed ``rtl/`` in 63d1d5b and 4de6c01, each naming the power table line that called for it (section "Power on the
-workload"). Neither changes the slice's function: the locked benches pass on both as they stand.
+workload"). Neither changes the slice's function: the locked benches pass on both as they stand. The top's RTL then
+changed for two faults found by cases at its ports (design review, rows C7 and C8): pairing decided in the order of
+acceptance at the ports and the crossings' holding registers kept through a reset of their sending side (bb700bb),
+with the pairing unit's decisions taken from registered port beats (1f68f2a and 820c204) after run C10's top placement
+read -0.57 ns from ``mask_valid`` at the corridor mouth into the decision logic. The locked benches pass as they stand,
+with one more run of the top bench (``test=framing,case=accept_order``).
 
 The outlines stand as follows, from the areas measured on the routed slice (runs R3 and R4, after tree, repair,
 routing and the timing ECO) and on the routed top (run T2), as sign-off counts them:

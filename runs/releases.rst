@@ -5,10 +5,96 @@ Each release is one commit whose flow built the databases, one run of ``make sig
 ``signoff run --release`` on that run's databases. The README gives the current release; this page keeps the earlier
 ones and the runs between them. Run records are in this folder (``index.rst`` lists every run).
 
+Runs after release 1.1
+----------------------
+
+Release 1.2 was to bring the block's power on the same workload to at most 75% of release 1.1's 103.86 mW, about
+78 mW, with every other target kept. The runs before C10 are recorded in ``c8_c9_power.rst``, with pictures of C9's
+final layouts in ``*_c9_routed.png``; the levers and what was built of them are in the design plan, section "Power on
+the workload".
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - slice power
+     - slice
+     - top
+     - block power
+   * - C7, release 1.1
+     - 754d99f
+     - 23.546 mW
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - 103.86 mW
+   * - C8, whole run stopped after the slice
+     - 774168c
+     - 17.857 mW
+     - SIGNOFF PASS; latest register clock 2.980 ns on its own extraction (C7 2.595), about 2.81 ns flat (limit 2.7)
+     - not run
+     - none
+   * - C9, whole run
+     - 2e6b9ee
+     - 15.676 mW
+     - SIGNOFF PASS; flat insertion 2.529 to 2.544 ns
+     - SIGNOFF FAIL on three faults of the flow's scripts; flat insertion 5.333 ns (limit 5.1), flat skew 1.012 ns (limit 0.7)
+     - none
+   * - C9a, trial on C9's placed top, scripts of 0d4caa6
+     - 0d4caa6
+     - C9's
+     - C9's
+     - 29 checks pass, ``record`` fails on release 1.1's figures; flat clock report not run
+     - 69.294 mW
+   * - C9b, trial on C9's placed top, flow of 6eece44
+     - 6eece44
+     - C9's
+     - C9's
+     - flat clock report passes (insertion 4.520 ns, skew 0.628 ns); only the power check run
+     - 72.382 mW (69.7%)
+
+
+Attempt one (C8) built operand isolation on the scratch banks and the group bank and trees of ``sg13g2_buf_8`` at both
+levels: the slice fell to 17.857 mW, but its clock insertion rose past the limit. Attempt two (C9) added clock gates on
+the MAC lane's stages and operand fetch's stage 4, split the two deepest gated branches and spaced the slice's tree
+buffers 150 um apart: the slice signed off at 15.676 mW (33% under release 1.1) with its insertion under the limit.
+Its top failed on three faults of the flow's own scripts (fixed in 0d4caa6) and on its tree of ``sg13g2_buf_8`` (taken
+back in 6eece44). Trials on C9's placed top with the fixed scripts passed the top's sign-off (C9a, with the
+``sg13g2_buf_8`` tree) and the flat clock report and power check (C9b, with the stock tree, 72.382 mW, 69.7% of release
+1.1's). C9a and C9b were trials, not whole runs; run C10 (``c10_release_1_2.rst``) is the whole run that followed.
+
 Release 1.1
 -----------
 
-See the README, section "Release 1.1", and the record ``c7_release_1_1.rst``.
+Release 1.1 is the design of commit 754d99f, whose flow built the databases of run C7: ``make -k -j2 signoff NUM_CORES=8
+SIGNOFF_CORES=8 SLICE_SIGNOFF_CORES=5 SIGNOFF_ARGS=--record`` from a fresh clone with ``build/`` linked to an empty cache
+folder, both levels from the RTL to their final GDS in 1 h 50 min, then ``SIGNOFF PASS bf_slice: 29 passed`` and
+``SIGNOFF PASS figeac_bf: 30 passed`` and every own check (3 h 22 min in all). On the same databases, without rebuilding a stage:
+``signoff run --release`` passed at both levels (``SIGNOFF PASS bf_slice: 30 passed``, ``SIGNOFF PASS figeac_bf: 31 passed``), and
+``make handoff`` and ``make integration-tables`` wrote the views for chip integration and the tables of the chip
+integration notes (``doc/integration.rst``). The records of the release are the commit tagged ``v1.1`` (record
+``runs/c7_release_1_1.rst``, pictures ``runs/*_c7_routed.png``).
+
+Signed off: both levels, every check of ``signoff run`` in func and shift at slow, typical and fast, the release bars,
+and the project's own checks in the table above. Since release 1.0 the ECO holds every unchanged cell in place at
+both levels, and the top's IR figure counts the drop along its TopMetal2 straps from the feed points that the chip
+can reach.
+
+Open:
+- The slice's IR figure is taken over its own TopMetal1 pins. Fed only where the top's straps cross them, a probe on
+  C6's databases read 0.064% against 0.063% (chip integration notes, "IR drop"); the probe is no check and was not
+  run on C7.
+- ``signoff run --release`` leaves out the kit's extra DRC rules for designs of over 10,000 cells; C7's whole sign-off
+  runs ran them at both levels and passed.
+- The top bench takes 53 s over its runs, over the 40 s guidance. Mutant survivors that no test reaches stand with
+  reasons in ``runs/m1_mutants.rst``, reasoned and not proved. ``mask_in`` and ``stft_in`` repeat about 68 lines of framing
+  logic.
+- Power on the workload is 103.86 mW. The next release aims at 75% of it (section "Release 1.2, in progress").
+- Release 1.2 work: in C9's slice sign-off one more control mutant survives than in release 1.1 (16 of 20 caught, the
+  bar 14): ``init_w_enable`` held at 1 during the weights SRAM's initialization, which repeats the same initial writes
+  (reasoned, not proved). C9's top had +0.013 ns of hold slack at the fast corner (C9a +0.061); the top bench took 56 s.
+- No locked limit was found to misstate the requirements. ``signoff/pending`` is empty: at the head of ``main`` no check
+  is known to fail, and none has been run there as a whole.
 
 Changes since release 1.0, in the order they were made (records ``c3_c6_clean_runs.rst`` and ``c7_release_1_1.rst``):
 
