@@ -457,9 +457,8 @@ release 1.1's. A trial that rebuilt C9's top with the fixed scripts and the stoc
 sign-off's power check and passed the flat clock report; the release needs the figure from one whole run.
 
 Run C10, the third whole run, built C9's slice again (the same figures) and the top with the stock tree and the mends
-of its pairing unit: the slice signed off at C9's 15.676 mW and the top's power check read 10.42 mW for its own cells, about 73.1 mW for
-the block, 70.4% of release 1.1's (README, "Targets against measured results"; the top's whole sign-off was still
-running when this was written).
+of its pairing unit: both levels signed off, the block at 73.124 mW on the workload (``runs/power_c10.rst``), 70.4% of release 1.1's,
+with every other target met (README, "Targets against measured results").
 
 RTL freeze
 ----------

@@ -62,9 +62,13 @@ Verdicts
    figeac_bf, --record (make signoff, 820c204), stopped after the routing check:
      ERROR routing      5 of 6 items passed, 3456 s
            error rules: openroad had not finished after 30 minutes (patience = 3 triples every time-out)
-   figeac_bf, --record (signoff run by hand in the same clone at 9ef6b92, patience 6):
-     PASS  lock ... lvs: 24 checks passed, none failed, when this record was written (drc, routing, rtl, mutants,
-           levels, goals and record still running)
+   figeac_bf, --record (signoff run by hand in the same clone at 9ef6b92, patience 6, 10:52 to 12:51):
+     PASS  routing      6 of 6 items passed, 4472 s
+     PASS  mutants      2 of 2 items passed, 5374 s
+     PASS  drc          3 of 3 items passed, 7094 s
+     figures: bench_bin_cycles=2890 bench_cycles=1.8859e+05 synth_cells=15849 die_area_um2=2.4738e+07 ...
+              power_mw=73.124 period_ns=11.428 setup_slack_ns=0.72386 hold_slack_ns=0.050534 ...
+     SIGNOFF PASS figeac_bf: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 The slice's figures are those of run C9 to the last digit: the slice's RTL, flow and scripts are C9's, and the tap
 script's change after C9 takes the same buffers on this placement (``c8_c9_power.rst``).
@@ -79,7 +83,7 @@ minutes while the slice's release run and the top's DRC shared the machine, so t
 run's verdict could not be a pass. Run by hand on the same reconstruction and limited to 30 um boxes around the five
 spots, the 37 um grid marks all five and the 46.3 um grid none; ``drt::check_drc`` on the flow's final database marks
 none. The configuration now gives the top's tools six times their time-out (9ef6b92), and the second whole run of the
-top's sign-off on the same databases was still running its routing check when this record was written.
+top's sign-off on the same databases passed the routing check (6 of 6) and every other.
 
 Own checks
 ----------
@@ -106,7 +110,7 @@ passed and every bad-input run failed as it must.
      func  slow top hold buffers 0.031, each slice 0.030  limit 0.10
    tm2_spacing: PASS figeac_bf (74 TopMetal2 polygons)                        tm2_spacing_bad: fails, as it must
    power_sources: the committed feed points are the routed top's              power_sources_bad: fails, as it must
-   report_figures: not run (it reads the top's report.json, which the second top run had not written)
+   report_figures: PASS (ir_drop_pct 0.034 slice, 0.213 top; utilisation_pct 51.007)
 
 Power
 -----
@@ -114,9 +118,24 @@ Power
 Sign-off's power check on the workload (typical corner, func, 87.5 MHz, ``test=workload``), tallied by
 ``make power-tally POWER_TALLY_RUN=c10`` (``power_c10.rst``; release 1.1's ``power_c7.rst``):
 
-Not yet tallied: ``scripts/power_tally.py`` reads the level's report.json, which the second top run had not
-written. The top's power check passed; its instance table gives the top's own cells 10.42 mW (release 1.1 about
-9.7 mW), and with the slice's 15.676 mW four times the block reads about 73.1 mW, 70.4% of release 1.1's 103.86 mW.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - C7, release 1.1 (mW)
+     - C10 (mW)
+   * - ``bf_slice``
+     - 23.546
+     - 15.676
+   * - ``figeac_bf``'s own cells
+     - about 9.7
+     - 10.42
+   * - block
+     - 103.86
+     - 73.124 (70.4%)
+
+The slice's classes are C9's (``c8_c9_power.rst``). The top's own cells rose by about 0.7 mW with the pairing unit
+and its port registers, against the 25.7 mW that the target left below release 1.1's figure.
 
 Not run on C10
 --------------

@@ -273,12 +273,13 @@ views of the placed slice, so they are estimates, and they time the top's own re
      - 63a4245 (slice), 820c204 (top), 9ef6b92 (top's second sign-off)
      - slice built from a fresh clone with an empty build folder, the top and both sign-offs in the same build folder
        at 820c204 (no slice stage rebuilt): slice SIGNOFF PASS (29 passed; ``--release`` 30 passed), 15.676 mW; top's
-       first sign-off ended its routing check in a time-out, its second was running when recorded; own checks pass
-       (flat insertion 4.511 ns, flat skew 0.601 ns, slices 2.510 to 2.530 ns)
-     - slice +0.184 (sign-off); flat +0.184, top's own +0.724
+       first sign-off ended its routing check in a time-out, its second (9ef6b92, patience 6) SIGNOFF PASS (30
+       passed), block 73.124 mW; own checks pass (flat insertion 4.511 ns, flat skew 0.601 ns, slices 2.510 to
+       2.530 ns)
+     - slice +0.184, top +0.724 (sign-off)
      - 0.00
-     - slice +0.030 (sign-off); flat top's own +0.042
+     - slice +0.030, top +0.051 (sign-off, fast)
      - 0 (global route of both levels)
-     - 0 (router); top's sign-off routing check open
+     - 0 (router and sign-off)
      - slice 1,963,140 (cells and SRAMs)
      - ``c10_release_1_2.rst``

@@ -14,16 +14,16 @@ bf_slice,timed_endpoints,27940
 bf_slice,wire_length_um,2.37394e+06
 figeac_bf,bench_bin_cycles,2890
 figeac_bf,bench_cycles,188592
-figeac_bf,cell_area_um2,436857
+figeac_bf,cell_area_um2,441344
 figeac_bf,core_area_um2,2.43418e+07
 figeac_bf,die_area_um2,2.4738e+07
-figeac_bf,excepted_endpoints,966
+figeac_bf,excepted_endpoints,1134
 figeac_bf,exceptions,7
-figeac_bf,hold_slack_ns,0.062861
+figeac_bf,hold_slack_ns,0.050534
 figeac_bf,max_delays_ns,11.428
 figeac_bf,period_ns,11.428
-figeac_bf,power_mw,103.856
-figeac_bf,setup_slack_ns,0.808906
-figeac_bf,synth_cells,15363
-figeac_bf,timed_endpoints,13121
-figeac_bf,wire_length_um,2.43179e+06
+figeac_bf,power_mw,73.1243
+figeac_bf,setup_slack_ns,0.72386
+figeac_bf,synth_cells,15849
+figeac_bf,timed_endpoints,13584
+figeac_bf,wire_length_um,2.45822e+06
