@@ -15,8 +15,7 @@ Every figure below is from run C10 (record `runs/c10_release_1_2.rst`): the slic
 differs between the two commits, so none was rebuilt), the top from its RTL to its final GDS, `signoff run` on each
 level and the project's own checks. The top's first whole `signoff run` ended its routing check in a time-out; its
 sign-off figures are from a second whole run on the same databases at 9ef6b92, with the configuration's time-outs
-doubled. Slow corner 1.08 V
-125 C with 5% OCV unless stated. Sign-off figures are from the whole `signoff run` of the level; the other figures are
+doubled. Slow corner 1.08 V 125 C with 5% OCV unless stated. Sign-off figures are from the whole `signoff run` of the level; the other figures are
 from the own checks on C10's final netlists and sign-off's extraction.
 
 | target | limit | measured | source | state |
@@ -89,6 +88,11 @@ Open:
   stand with reasons in `runs/m1_mutants.rst`, reasoned and not proved; the slice's control draw has the survivor of
   release 1.2's power work (`init_w_enable` held at 1, 16 of 20 caught, bar 14). `mask_in`, `stft_in` and `pairing`
   each count the framing of their inputs.
+- The slice's IR figure is taken over its own TopMetal1 pins. Fed only where the top's straps cross them, a probe on
+  C6's databases read 0.064% against 0.063% (chip integration notes, "IR drop"); the probe is no check and was not
+  run on C7 or C10.
+- `signoff run --release` leaves out the kit's extra DRC rules for designs of over 10,000 cells; the slice's release
+  run on C10 left them out, and C10's whole sign-off runs ran them at both levels and passed.
 - No locked limit was found to misstate the requirements. `signoff/pending` is empty.
 
 ## Test command
