@@ -86,8 +86,9 @@ plan, rows C1 to C6 from a second one, rows C7 and C8 from a reading of the top'
      - Both buffers full under beam back-pressure, frame 2's masks arrive before its STFT frame. Dropping them as
        unmatched leaves frame 2 without masks and the block hangs.
      - high
-     - ``mask_ready`` is held on a mask frame's bin 0 while no STFT frame has been accepted since reset or the mask
-       frame is one ahead of the newest STFT frame. Only older or unmatched numbers are dropped.
+     - A mask frame's bin 0 waits in the input register, with ``mask_ready`` at 0 behind it, while no STFT frame has
+       been accepted since reset or the mask frame is one ahead of the newest STFT frame. Only older or unmatched
+       numbers are dropped.
      - ``top:pairing``
    * - C2
      - A broken or missing mask frame left its STFT frame in the buffer for ever and stopped the block.

@@ -38,8 +38,8 @@ Clocks and resets
 
 Each reset acts on its own domain only. The minimum assertion is 4 cycles of ``clk`` for ``rst_n`` and 4 cycles of
 ``pclk`` for ``presetn``. After ``rst_n`` is released, ``stft_ready``, ``mask_ready`` and ``beam_valid`` stay 0 until the
-core is ready for traffic (see "Start of operation"). After ``presetn`` is released, ``pready`` is held at 0 for at least
-2 ``pclk`` cycles, and an access that starts in the first cycle after release completes normally once ``pready`` rises.
+core is ready for traffic (see "Start of operation"). After ``presetn`` is released, ``pready`` is 0 at the first three
+rising edges of ``pclk`` (four where the release falls close to an edge) and 1 from then on.
 
 .. list-table:: Effect of each reset alone
    :header-rows: 1
@@ -51,7 +51,8 @@ core is ready for traffic (see "Start of operation"). After ``presetn`` is relea
      - Input framing state, both buffers (all slots empty), dispatch and collect state, beam output FIFO, the
        four frame configuration registers, the slices (covariances, weights and status, re-initialized as below),
        the ``clk`` side of both crossings.
-     - All APB registers, including the sticky status bits.
+     - All APB registers, including the sticky status bits; ``FRAMES`` restarts from 0 with the first copy loaded
+       after ``rst_n``, because its count is in the ``clk`` domain.
    * - ``presetn``
      - All APB registers (to the reset values in the register table), the ``pclk`` side of both crossings.
      - Everything in the ``clk`` domain. The core keeps running with the configuration it last received, and
@@ -113,8 +114,10 @@ On a framing error the frame being received is broken. It is dropped whole: none
 output is produced for it. Status bit ``STFT_FRAMING`` is set. The slots it occupied are freed before the beat that broke
 it is written anywhere. If the error was an early ``stft_first``, that beat starts the next frame normally. In the second
 case the frame before it was complete and is kept, and the input drops beats until the next beat with ``stft_first`` = 1.
-A broken frame still counts as the newest STFT frame for the pairing rule below. After ``rst_n`` the input also drops beats until the first ``stft_first``. Dropped beats are
-accepted (``stft_ready`` is 1 for them) as long as the input is not held back by the rules below.
+A broken frame still counts as the newest STFT frame for the pairing rule below. After ``rst_n`` the input also drops
+beats until the first ``stft_first``. Dropped beats are accepted (``stft_ready`` is 1 for them) as long as the input is
+not held back by the rules below. Beats dropped after ``rst_n`` or after a longer frame set no status bit. Framing is
+checked on the beats of a discarded frame too.
 
 Mask input
 ----------
@@ -149,7 +152,8 @@ Mask input
 
 A mask frame is 256 beats, one per bin, in bin order. ``mask_ready`` is 0 in the cycle after each accepted beat with
 ``mask_first`` = 1, while the block decides on the frame. Framing errors are detected as for STFT frames, on dropped mask
-frames too. A broken mask frame sets ``MASK_FRAMING``. Masks may arrive up to one hop after the STFT frame of the same number and may arrive before it.
+frames too. A broken mask frame sets ``MASK_FRAMING``. Beats dropped after ``rst_n`` or after a longer mask frame set no
+status bit. Masks may arrive up to one hop after the STFT frame of the same number and may arrive before it.
 
 Pairing of frames
 -----------------
@@ -166,9 +170,11 @@ buffer. Let d = (``mask_frame`` - N) mod 4.
    * - A held STFT frame has the mask frame's number and no masks yet
      - The mask frame is accepted and paired with it
    * - No STFT frame accepted since ``rst_n``, or d = 1
-     - The mask frame is held: its bin 0 is taken into the input register and ``mask_ready`` is 0 from the next cycle
-       until an STFT frame with that number has had its bin 0 accepted, then the first case applies; if an STFT bin 0
-       with another number is accepted first, the decision is taken again against the new N
+     - The mask frame is held: its bin 0 waits in the input register, and ``mask_ready`` is 0 from the next cycle
+       until that bin 0 has left the register. When an STFT frame with that number has had its bin 0 accepted, the
+       first case applies, and the bin 0 leaves once that STFT frame's bin 0 has left its own input register and the
+       mask slot is free. While the mask frame is held, the decision is taken again whenever N changes, so an STFT
+       frame of another number that makes d = 2 or 3 drops it (``MASK_DROPPED``)
    * - Any other case (d = 2, d = 3, or d = 0 with that STFT frame already paired or gone)
      - The mask frame is dropped whole (its beats are accepted and discarded), ``MASK_DROPPED`` is set
 
@@ -183,6 +189,12 @@ which the beats were accepted at the ports, whatever time a beat then waits in t
 * a mask frame's decision is taken as at the acceptance of its bin 0, and for a held mask frame again after each STFT
   bin 0 that is accepted;
 * an STFT beat and a mask beat accepted at the same ``clk`` edge are taken in the order mask first, STFT second.
+
+A mask frame's bin 0 accepted at the same edge as the STFT beat that starts or breaks the frame of its number therefore
+has one outcome, with no window of cycles in which either may occur: it is decided before that frame starts (held if
+no STFT frame was accepted before or d = 1 against the previous N, otherwise dropped with ``MASK_DROPPED``), or paired
+before that frame breaks (its beats are then accepted and thrown away). Accepted one edge later, it is decided against
+the state after that beat.
 
 The mask stream may run at most one frame ahead of the STFT stream. A mask frame two ahead (d = 2) cannot be told from
 one two behind and is dropped as older. If that happens after two consecutive lost mask frames, the frames that follow
@@ -211,12 +223,13 @@ whole frame is known to be good, so a broken frame leaves no trace in the slices
 Buffers and slot reuse
 ----------------------
 
-The frame buffer holds two frames of vectors, the slot chosen by bit 0 of the frame number, at address
-{frame[0], bin[7:0], beat[1:0]}. The mask buffer holds two frames of masks at address bin, the byte lane chosen by
-frame[0]. A bin's vector slot (or mask slot) may be written again only after the beam unit has read that bin of the frame
-that held it, or after that frame was dropped or discarded. When the slot that the next beat would write still holds an
-unread bin, ``stft_ready`` (or ``mask_ready``) is 0 until the beam unit has read it. Back-pressure on ``beam_ready``
-therefore reaches both inputs once both slots are full.
+The frame buffer holds two frames of vectors, the slot chosen by bit 0 of the frame number, at address {frame[0],
+bin[7:0], beat[1:0]}. The mask buffer holds two frames of masks at address bin, the byte lane chosen by frame[0]. A
+bin's vector slot (or mask slot) may be written again only after the beam unit has read that bin of the frame that held
+it, or after that frame was dropped or discarded. A beat whose slot still holds an unread bin waits in the input
+register until the beam unit has read that bin. ``stft_ready`` (or ``mask_ready``) falls once the input register and its
+skid stage are full, so up to two beats are accepted beyond the point where the input is held. Back-pressure on
+``beam_ready`` therefore reaches both inputs once both slots are full.
 
 The frame buffer's single port is shared by STFT writes, beam reads and dispatch reads. Fixed priority, highest first:
 STFT write, beam read, dispatch read. The order only changes timing, never data.
@@ -224,10 +237,11 @@ STFT write, beam read, dispatch read. The order only changes timing, never data.
 Configuration per frame
 -----------------------
 
-When bin 0 of an STFT frame is accepted, the configuration (both smoothing shifts, iteration count, loading shift, output
-shift) in the ``clk`` domain is copied into one of four frame configuration registers, selected by the frame number. The
-dispatcher sends that frame's values in every bin header and the beam unit takes that frame's output shift, so every bin of
-a frame is processed and scaled with one configuration, whatever is written over APB meanwhile.
+When bin 0 of an STFT frame leaves the input register (it waits there while its slot is held), the configuration (both
+smoothing shifts, iteration count, loading shift, output shift) in the ``clk`` domain is copied into one of four frame
+configuration registers, selected by the frame number. The dispatcher sends that frame's values in every bin header and
+the beam unit takes that frame's output shift, so every bin of a frame is processed and scaled with one configuration,
+whatever is written over APB meanwhile.
 
 Dispatch and collection
 -----------------------
@@ -274,9 +288,9 @@ APB registers
 -------------
 
 APB4 slave in the ``pclk`` domain, 12-bit byte address, 32-bit data. ``pprot`` is ignored. ``pready`` is 1 in the access
-phase except in the two cycles after ``presetn`` is released. An access to an address not in the table completes with
-``pslverr`` = 1, reads 0 and changes nothing. Byte strobes apply to writes of RW fields. Writes to RO registers are
-ignored without error.
+phase, except just after ``presetn`` (see "Clocks and resets"). An access to an address not in the table completes with
+``pslverr`` = 1, reads 0 and changes nothing. Byte strobes apply to every write, so a 1 written to a ``STATUS`` bit
+clears it only where the strobe of its byte is 1. Writes to RO registers are ignored without error.
 
 .. list-table::
    :header-rows: 1
@@ -312,18 +326,23 @@ ignored without error.
 ``CONFIG`` reset value: a_s = 4, a_n = 6, 16 iterations, loading shift 10, output shift 0.
 
 Status bits [3:0] are raised by the top. Bits [10:8] are the OR of the flags in the weight headers from all slices.
-Events in the ``clk`` domain reach ``STATUS`` within 16 ``pclk`` cycles. An event that arrives in the same cycle as a
-write of 1 to its bit leaves the bit set. ``FRAMES`` is copied from the ``clk`` domain the same way and lags it by the
-same amount.
+``STFT_FRAMING`` and ``MASK_FRAMING`` are raised when the beat that makes the error reaches the head of its input
+register, which can be a frame time after the port accepted it while a beat ahead of it waits for its slot.
+``MASK_DROPPED`` and ``STFT_DISCARDED`` are raised at most two cycles of ``clk`` after the port accepted the beat that
+causes them. Each event reaches ``STATUS`` within 16 ``pclk`` cycles of being raised. An event that arrives in the same
+cycle as a write of 1 to its bit leaves the bit set. ``FRAMES`` is copied from the ``clk`` domain the same way and lags
+it by the same amount.
 
 Crossings between clocks
 ------------------------
 
-The ``pclk`` side copies ``CONFIG`` to the ``clk`` domain continuously, one four-phase request/acknowledge handshake after
-another, each through two-flop synchronizers. The holding register is loaded when the request rises and is stable while
-the request is 1. Only the request and acknowledge flops are reset. The ``clk`` side takes the value when it sees the
-request rise. Status events and the frame count cross the other way in the same manner: events are collected in the
-``clk`` domain between handshakes and OR-ed into ``STATUS`` on arrival.
+The ``pclk`` side copies ``CONFIG`` to the ``clk`` domain continuously, one four-phase request/acknowledge handshake
+after another, each through two-flop synchronizers. The holding register is loaded when the request rises and is stable
+while the request is 1. Only the request and acknowledge flops are reset. The ``clk`` side takes the value when it sees
+the request rise. The copy repeats every 6 ``pclk`` cycles and lands within 3 ``clk`` cycles of its request, so a
+``CONFIG`` write reaches the ``clk`` domain within 7 ``pclk`` cycles of the end of its access. Status events and the
+frame count cross the other way in the same manner: events are collected in the ``clk`` domain between handshakes and
+OR-ed into ``STATUS`` on arrival.
 
 A reset of the side that sends sets that side's view of the acknowledge to 1 (its synchronizer leaves reset showing
 the acknowledge high), so the holding register keeps its value through the reset and is loaded again only after the

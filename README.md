@@ -81,9 +81,9 @@ Open:
   time-outs, passed the routing check and every other.
 - Thinner margins than release 1.1: slice setup +0.184 ns and hold +0.030 ns (+0.577, +0.068), the slice's
   clock-pin slew 144.5 ps against 150 ps, flat skew 0.601 ns against 0.7 ns (0.532).
-- The frame configuration registers load when an STFT bin 0 starts at the head of its input register, not when it is
-  accepted at the port, so a `CONFIG` copy that lands while a bin 0 waits for its slot gives that frame the newer
-  configuration. Found by reading; not changed, and no test covers it.
+- A frame's configuration is copied when its STFT bin 0 leaves the input register, not when the port accepts it
+  (interface specification, "Configuration per frame"), so a `CONFIG` copy that lands while a bin 0 waits for its slot
+  gives that frame the newer configuration. No test covers that case.
 - The top bench takes 70 to 110 s over its nine runs, over the 40 s guidance. Mutant survivors that no test reaches
   stand with reasons in `runs/m1_mutants.rst`, reasoned and not proved; the slice's control draw has the survivor of
   release 1.2's power work (`init_w_enable` held at 1, 16 of 20 caught, bar 14). `mask_in`, `stft_in` and `pairing`
