@@ -69,6 +69,10 @@ Verdicts
      figures: bench_bin_cycles=2890 bench_cycles=1.8859e+05 synth_cells=15849 die_area_um2=2.4738e+07 ...
               power_mw=73.124 period_ns=11.428 setup_slack_ns=0.72386 hold_slack_ns=0.050534 ...
      SIGNOFF PASS figeac_bf: 30 passed; not applicable: frozen, rebuilt, faults, record
+   figeac_bf, --release (clone of aed7efd, -j 8, --out build/signoff/figeac_bf.release, 3763 s):
+     PASS  record       17 of 17 items passed, 0 s
+     figures: the same as the second --record run's
+     SIGNOFF PASS figeac_bf: 31 passed; not applicable: frozen, rebuilt, faults
 
 The slice's figures are those of run C9 to the last digit: the slice's RTL, flow and scripts are C9's, and the tap
 script's change after C9 takes the same buffers on this placement (``c8_c9_power.rst``).
@@ -137,8 +141,17 @@ Sign-off's power check on the workload (typical corner, func, 87.5 MHz, ``test=w
 The slice's classes are C9's (``c8_c9_power.rst``). The top's own cells rose by about 0.7 mW with the pairing unit
 and its port registers, against the 25.7 mW that the target left below release 1.1's figure.
 
-Not run on C10
---------------
+Release runs and hand-off views
+-------------------------------
 
-``signoff run --release`` of the top, ``make handoff`` and ``make integration-tables`` were not run, so release 1.2 is
-not made; ``doc/generated`` is still release 1.1's (run C7).
+On C10's build folder, without rebuilding a stage:
+
+* ``signoff run signoff/figeac_bf.toml --release -j 8 --out build/signoff/figeac_bf.release`` from a clone of aed7efd,
+  which holds C10's figures of both levels in ``runs/signoff.csv``: ``SIGNOFF PASS figeac_bf: 31 passed`` in 63 min,
+  with the bench's runs at 131 s in all, the kit's extra DRC rules left out (a release of over 10,000 cells) and
+  the same figures as the second ``--record`` run. With the slice's release run above, both levels pass the release
+  bars on C10.
+* ``make -k -j1 handoff integration-tables NUM_CORES=4`` in C10's clone at b6514a5 (the stage hashes matched, so no
+  stage ran again): 21 files in ``build/handoff`` with their manifest, and the generated tables of the chip integration
+  notes written into the clone. They are not committed: release 1.2 is not made (no tag), so ``doc/generated`` and the
+  chip integration notes stay release 1.1's (run C7).

@@ -275,7 +275,7 @@ views of the placed slice, so they are estimates, and they time the top's own re
        at 820c204 (no slice stage rebuilt): slice SIGNOFF PASS (29 passed; ``--release`` 30 passed), 15.676 mW; top's
        first sign-off ended its routing check in a time-out, its second (9ef6b92, patience 6) SIGNOFF PASS (30
        passed), block 73.124 mW; own checks pass (flat insertion 4.511 ns, flat skew 0.601 ns, slices 2.510 to
-       2.530 ns)
+       2.530 ns); top's ``--release`` from aed7efd SIGNOFF PASS (31 passed); ``make handoff`` 21 files
      - slice +0.184, top +0.724 (sign-off)
      - 0.00
      - slice +0.030, top +0.051 (sign-off, fast)

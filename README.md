@@ -21,7 +21,7 @@ from the own checks on C10's final netlists and sign-off's extraction.
 | target | limit | measured | source | state |
 |---|---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` 30 passed | `signoff run signoff/bf_slice.toml` | closed |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (second whole run; the first ended its routing check in a time-out) | `signoff run signoff/figeac_bf.toml` | closed |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (second whole run; the first ended its routing check in a time-out); `--release` 31 passed | `signoff run signoff/figeac_bf.toml` | closed |
 | outline | 3,913,000 um2 slice, 24,738,000 um2 top | 3,913,000 and 24,738,000 um2 (goals pass) | both sign-off runs (goals) | closed |
 | throughput per slice | 3,600 cycles a bin | 2,890 (`FIGURE bin_cycles`, slice and top benches) | both sign-off runs (bench, goals) | closed |
 | core clock 87.5 MHz, slice | 0 ns slack | setup +0.184 ns (slow), hold +0.030 ns (fast) | slice sign-off (slack) | closed, thinner than release 1.1's (+0.577, +0.068) |
@@ -69,10 +69,10 @@ carries the power work for release 1.2 (design plan, "Power on the workload") an
 order and of the crossings' holding registers under a reset of one side (design review, rows C7 and C8; interface
 specification, "Pairing of frames" and "Crossings between clocks"). Run C10 built that design and signed it off at both levels (`SIGNOFF PASS
 bf_slice: 29 passed`, `SIGNOFF PASS figeac_bf: 30 passed`), with every own check passing and the block at 73.124 mW on
-the workload, 70.4% of release 1.1's 103.86 mW (target 75%). The
-slice's `signoff run --release` on C10 passed (30 checks). Release 1.2 is not made: the top's release run,
-`make handoff`, `make integration-tables` and the tag are still to be done on C10's databases, so `doc/generated`
-is release 1.1's. Earlier releases and the runs between them: `runs/releases.rst`; every run: `runs/index.rst`.
+the workload, 70.4% of release 1.1's 103.86 mW (target 75%). On C10's
+databases `signoff run --release` passed at both levels (`SIGNOFF PASS bf_slice: 30 passed`, `SIGNOFF PASS
+figeac_bf: 31 passed`, the top's from a clone of aed7efd) and `make handoff` wrote the 21 hand-off files. Release 1.2
+is not made: no tag is set, and `doc/generated` and the chip integration notes are release 1.1's. Earlier releases and the runs between them: `runs/releases.rst`; every run: `runs/index.rst`.
 
 Open:
 - The top's first whole sign-off run in C10 ended its routing check in a time-out (the checker's second grid over the
@@ -84,7 +84,7 @@ Open:
 - A frame's configuration is copied when its STFT bin 0 leaves the input register, not when the port accepts it
   (interface specification, "Configuration per frame"), so a `CONFIG` copy that lands while a bin 0 waits for its slot
   gives that frame the newer configuration. No test covers that case.
-- The top bench takes 70 to 110 s over its nine runs, over the 40 s guidance. Mutant survivors that no test reaches
+- The top bench takes 70 to 131 s over its nine runs, over the 40 s guidance. Mutant survivors that no test reaches
   stand with reasons in `runs/m1_mutants.rst`, reasoned and not proved; the slice's control draw has the survivor of
   release 1.2's power work (`init_w_enable` held at 1, 16 of 20 caught, bar 14). `mask_in`, `stft_in` and `pairing`
   each count the framing of their inputs.
