@@ -55,7 +55,6 @@ Verdicts
               cell_area_um2=8.8669e+05 wire_length_um=2.3739e+06 power_mw=15.676 period_ns=11.428
               setup_slack_ns=0.18401 hold_slack_ns=0.030156 timed_endpoints=27940 exceptions=1 excepted_endpoints=0
      SIGNOFF PASS bf_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-     SIGNOFF PASS bf_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    bf_slice, --release (clone of fc04fc9, --out build/signoff/bf_slice.release):
      PASS  record       15 of 15 items passed, 0 s
      SIGNOFF PASS bf_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
