@@ -159,7 +159,7 @@ Pairing of frames
 -----------------
 
 A mask frame is paired with the STFT frame of the same number. The decision is taken when the mask frame's bin 0 is
-presented, against the newest STFT frame whose bin 0 has been accepted (N) and the set of STFT frames held in the
+accepted, against the newest STFT frame whose bin 0 has been accepted (N) and the set of STFT frames held in the
 buffer. Let d = (``mask_frame`` - N) mod 4.
 
 .. list-table::
@@ -201,9 +201,7 @@ one two behind and is dropped as older. If that happens after two consecutive lo
 pair wrongly and the inputs stop until ``rst_n``.
 
 The source numbers frames consecutively modulo 4. A number may skip ahead when frames are lost upstream, but must not
-equal the number of a frame that the block still holds. The block does not check this: a frame that is still being
-received, or still waits for its masks, when its number is used again is dropped without a status bit, and the new
-frame takes its place in the pairing.
+equal the number of a frame that the block still holds. The block does not check this, and the outcome is then free.
 
 A held STFT frame is discarded, its slots freed and ``STFT_DISCARDED`` set, when any of these happens:
 
