@@ -84,6 +84,10 @@ Open:
 - A frame's configuration is copied when its STFT bin 0 leaves the input register, not when the port accepts it
   (interface specification, "Configuration per frame"), so a `CONFIG` copy that lands while a bin 0 waits for its slot
   gives that frame the newer configuration. No test covers that case.
+- The top bench's case `accept_order`, first segment, can use a frame number again while a complete frame of that
+  number is still in the frame buffer (its frames 2 and 4, in some of the reference model's port orders): an input
+  that the interface specification ("Pairing of frames") forbids the source and whose outcome it leaves free. The
+  bench checks the model's outcome there; every frame of the case carries one configuration.
 - The top bench takes 70 to 131 s over its nine runs, over the 40 s guidance. Mutant survivors that no test reaches
   stand with reasons in `runs/m1_mutants.rst`, reasoned and not proved; the slice's control draw has the survivor of
   release 1.2's power work (`init_w_enable` held at 1, 16 of 20 caught, bar 14). `mask_in`, `stft_in` and `pairing`
