@@ -115,6 +115,10 @@ passed and every bad-input run failed as it must.
    power_sources: the committed feed points are the routed top's              power_sources_bad: fails, as it must
    report_figures: PASS (ir_drop_pct 0.034 slice, 0.213 top; utilisation_pct 51.007)
 
+Pictures of C10's final GDS at both levels (``make pictures PICTURE_RUN=c10`` in C10's clone):
+``runs/bf_slice_c10_routed.png`` and ``runs/figeac_bf_c10_routed.png``; the top's is the layout that both of its whole
+sign-off runs read.
+
 Power
 -----
 
