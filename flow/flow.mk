@@ -80,10 +80,11 @@ $(FLOW_STAMPS)/bf_slice-place: $(FLOW_STAMPS)/bf_slice-place.hash $(FLOW_STAMPS)
 	$(SLICE_ORFS) do-place
 	touch $@
 
-# clock tree (early SRAM taps and the fanout split of post_cts.tcl), routing and GDS of the slice
+# clock tree (early SRAM taps and the fanout split of post_cts.tcl), antenna diodes at the SRAMs'
+# edges, routing and GDS of the slice
 $(FLOW_STAMPS)/bf_slice-route.hash: $(FLOW_STAMPS)/bf_slice-place.hash flow-force
 	$(call hash_inputs,$< $(addprefix $(FLOW_ROOT)/flow/common/,pre_cts.tcl clock_taps.tcl post_cts.tcl pre_grt.tcl \
-	  via_rc.tcl antenna_margin.tcl))
+	  post_grt.tcl via_rc.tcl block_antennas.tcl antenna_margin.tcl))
 
 $(eval $(call route_steps,bf_slice,$(SLICE_ORFS)))
 
@@ -184,8 +185,8 @@ $(FLOW_STAMPS)/figeac_bf-grt: $(FLOW_STAMPS)/figeac_bf-grt.hash $(FLOW_STAMPS)/f
 	$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/route_placed.tcl RUN_LOG_NAME_STEM=3_grt
 	touch $@
 
-# clock tree (slice chains, early frame_buf tap), antenna diodes at the slices' edges, routing and
-# GDS of the top
+# clock tree (slice chains, early frame_buf tap), antenna diodes at the edges of the slices and
+# SRAMs, routing and GDS of the top
 $(FLOW_STAMPS)/figeac_bf-route.hash: $(FLOW_STAMPS)/figeac_bf-place.hash flow-force
 	$(call hash_inputs,$< $(addprefix $(FLOW_ROOT)/flow/common/,pre_cts.tcl clock_taps.tcl clock_balance.tcl \
 	  post_cts.tcl pre_grt.tcl post_grt.tcl via_rc.tcl block_antennas.tcl antenna_margin.tcl))

@@ -86,8 +86,11 @@ export POST_CTS_TCL = $(FIGEAC_ROOT)/flow/common/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 
 # global route, routing and the final report: the technology LEF's via resistance (via_rc.tcl)
-# for the repairs and the extraction
+# for the repairs and the extraction; antenna diodes at the SRAMs' edges after the global route's
+# timing repair (post_grt.tcl, block_antennas.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(FIGEAC_ROOT)/flow/common/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FIGEAC_ROOT)/flow/common/post_grt.tcl
+export ANTENNA_BLOCK_MASTERS = $(SLICE_SRAMS)
 # antenna repair at global route, detailed route and the ECO inserts diodes from 90% of the rule's
 # ratio (antenna_margin.tcl), so that the kit's rule holds with headroom in sign-off's check
 export ANTENNA_RATIO_MARGIN = 10

@@ -1,8 +1,10 @@
-# antenna diodes at the edges of the hardened blocks, at the top once its global route and timing
-# repair are done (post_grt.tcl): the abstract of a hardened block gives its pins' gate and
-# diffusion areas but not the wires behind them, so each block input gets an sg13g2_antennanp
-# beside its pin, and each gate that a block output drives gets one beside it; detailed placement
-# then legalizes them and global_connect joins their supplies.
+# antenna diodes at the edges of the hardened blocks and SRAMs named in ANTENNA_BLOCK_MASTERS, once
+# the global route's timing repair is done (post_grt.tcl). The abstract of a hardened block gives its
+# pins' gate and diffusion areas but not the wires behind them, and the antenna check of the router
+# does not count an SRAM's own pin wire (up to 41% of the kit's ratio), so nets across such an edge
+# can break the rule in the GDS while check_antennas passes. Each input of such a block gets an
+# sg13g2_antennanp beside its pin, and each gate that one of its outputs drives gets one beside it;
+# detailed placement then legalizes them and global_connect joins their supplies.
 # the flow sources this inside a procedure: what add_diode shares lives in ::block_antennas
 namespace eval ::block_antennas {}
 set block [ord::get_db_block]
@@ -10,7 +12,10 @@ set ::block_antennas::diode [[ord::get_db] findMaster sg13g2_antennanp]
 if {$::block_antennas::diode eq "NULL"} {
   error "block_antennas: no sg13g2_antennanp"
 }
-set masters $::env(BLOCK_CLOCK_MASTERS)
+set masters $::env(ANTENNA_BLOCK_MASTERS)
+if {[llength $masters] == 0} {
+  error "block_antennas: ANTENNA_BLOCK_MASTERS is empty"
+}
 set ::block_antennas::count 0
 proc ::block_antennas::add_diode {net x y name} {
   variable diode
@@ -56,6 +61,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "block_antennas: $::block_antennas::count antenna diodes beside the hardened blocks' pins and the gates they drive"
+set found 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $masters [[$inst getMaster] getName]] >= 0} {
+    incr found
+  }
+}
+if {$found == 0} {
+  error "block_antennas: no instance of $masters"
+}
+puts "block_antennas: $::block_antennas::count antenna diodes beside the pins of $found instances of $masters and the gates they drive"
 detailed_placement
 global_connect

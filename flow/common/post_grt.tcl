@@ -1,5 +1,5 @@
-# global route's post hook at the top: the antenna diodes at the hardened blocks' edges
-# (block_antennas.tcl), placed once the global route's timing repair is done and routed
+# global route's post hook of both levels: the antenna diodes at the edges of the hardened blocks and
+# SRAMs (block_antennas.tcl), placed once the global route's timing repair is done and routed
 # incrementally into its guides. A diode beside a load keeps the whole wire from the block's pin on
 # the driver's net, so a hold buffer in front of that load can only add to the driver's slew, and
 # the repair takes every such buffer back (it rejects a buffer that raises the driver's slew): with
