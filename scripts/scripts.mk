@@ -27,7 +27,7 @@ TOP_REPORT ?= build/signoff/figeac_bf/report.json
 
 .PHONY: report-figures report-figures-bad fourstate fourstate-rtl fourstate-netlist fourstate-bad scan-shift scan-shift-bad \
   flat-timing flat-timing-bad clock-report clock-report-bad tm2-spacing tm2-spacing-bad power-sources \
-  power-sources-bad power-tally power-tally-bad cdc-resets cdc-resets-bad own-checks
+  power-sources-bad power-tally power-tally-bad cdc-resets cdc-resets-bad status-strobes status-strobes-bad own-checks
 
 # four-state reset check
 fourstate: fourstate-rtl fourstate-netlist
@@ -50,6 +50,23 @@ cdc-resets:
 cdc-resets-bad:
 	$(call expect_failure,scripts/cdc_resets --cdc tests/cases/cdc_resets/cdc_reload.sv --side status --work $(SCRIPTS_BUILD)/cdc_resets/bad_status,cdc_resets_bad_status,status_hold_still)
 	$(call expect_failure,scripts/cdc_resets --cdc tests/cases/cdc_resets/cdc_reload.sv --side config --work $(SCRIPTS_BUILD)/cdc_resets/bad_config,cdc_resets_bad_config,config_hold_still)
+
+# byte strobes of STATUS writes at the top's ports; the bad inputs are apb_regs with the strobes of the two
+# STATUS bytes exchanged, one line at a time, made from rtl/top/apb_regs.sv by sed
+STROBE_WORK := $(SCRIPTS_BUILD)/status_strobes
+status-strobes:
+	scripts/status_strobes
+
+status-strobes-bad:
+	@mkdir -p $(STROBE_WORK)
+	sed 's/^\(  assign status_clear\[3:0\] = .*\)pstrb\[0\]/\1pstrb[1]/' rtl/top/apb_regs.sv > $(STROBE_WORK)/apb_regs_low.sv
+	sed 's/^\(  assign status_clear\[6:4\] = .*\)pstrb\[1\]/\1pstrb[0]/' rtl/top/apb_regs.sv > $(STROBE_WORK)/apb_regs_high.sv
+	@for side in low high; do \
+	  test "$$(diff rtl/top/apb_regs.sv $(STROBE_WORK)/apb_regs_$$side.sv | grep -c '^>')" = 1 || { \
+	    echo "status-strobes-bad: the $$side byte's strobe was not exchanged in one line of rtl/top/apb_regs.sv"; exit 1; }; \
+	done
+	$(call expect_failure,scripts/status_strobes --apb-regs $(STROBE_WORK)/apb_regs_low.sv --work $(STROBE_WORK)/bad_low,status_strobes_bad_low,byte 0 (STFT_FRAMING): STATUS .* a bit cleared without its byte's strobe)
+	$(call expect_failure,scripts/status_strobes --apb-regs $(STROBE_WORK)/apb_regs_high.sv --work $(STROBE_WORK)/bad_high,status_strobes_bad_high,byte 1 (slice flags): STATUS .* a bit cleared without its byte's strobe)
 
 # scan shift through every chain
 scan-shift:
@@ -82,6 +99,28 @@ tm2-spacing-bad:
 	$${PYTHON_EXE} scripts/tm2_spacing.py --write-gds tests/cases/tm2_spacing/bad.txt $(SCRIPTS_BUILD)/tm2_bad.gds
 	$${PYTHON_EXE} scripts/tm2_spacing.py $(SCRIPTS_BUILD)/tm2_good.gds
 	$(call expect_failure,$${PYTHON_EXE} scripts/tm2_spacing.py $(SCRIPTS_BUILD)/tm2_bad.gds,tm2_spacing_bad,3 TM2.bR violations)
+
+# strict antenna check of both levels' final GDS (scripts/antenna_strict.py): the kit's antenna deck with a
+# driver or diode counted only from the metal that joins it, over the wires and gates inside the SRAMs and
+# slices; the bad input is one gate on a long Metal2 wire without a diode, the good one the same with a diode
+SLICE_GDS ?= $(SCRIPTS_RESULTS)/bf_slice/eco/6_final.gds
+ANTENNA_THREADS ?= 4
+ANTENNA_WORK := $(SCRIPTS_BUILD)/antenna_strict
+.PHONY: antenna-strict antenna-strict-bf_slice antenna-strict-figeac_bf antenna-strict-bad
+antenna-strict: antenna-strict-bf_slice antenna-strict-figeac_bf
+
+antenna-strict-bf_slice:
+	python3 scripts/antenna_strict.py check $(SLICE_GDS) bf_slice --work $(ANTENNA_WORK)/bf_slice --threads $(ANTENNA_THREADS)
+
+antenna-strict-figeac_bf:
+	python3 scripts/antenna_strict.py check $(TOP_GDS) figeac_bf --work $(ANTENNA_WORK)/figeac_bf --threads $(ANTENNA_THREADS)
+
+antenna-strict-bad:
+	@mkdir -p $(ANTENNA_WORK)
+	$${PYTHON_EXE:-python3} scripts/antenna_strict.py write-case tests/cases/antenna_strict/diode_wire.txt $(ANTENNA_WORK)/diode_wire.gds
+	$${PYTHON_EXE:-python3} scripts/antenna_strict.py write-case tests/cases/antenna_strict/bare_wire.txt $(ANTENNA_WORK)/bare_wire.gds
+	python3 scripts/antenna_strict.py check $(ANTENNA_WORK)/diode_wire.gds antenna_case --work $(ANTENNA_WORK)/diode_wire --threads 1
+	$(call expect_failure,python3 scripts/antenna_strict.py check $(ANTENNA_WORK)/bare_wire.gds antenna_case --work $(ANTENNA_WORK)/bare_wire --threads 1,antenna_strict_bad,Ant.b_Metal2: 2 markers, worst sum_m1_m2 331)
 
 # feed points of the top's supply for sign-off's IR check: the committed signoff/figeac_bf.sources.toml
 # must be what scripts/power_sources.tcl finds in the routed top; the routed top without its special
@@ -129,7 +168,7 @@ report-figures:
 report-figures-bad:
 	$(call expect_failure,python3 scripts/report_figures.py tests/cases/report_figures/slice_over.json tests/cases/report_figures/top_good.json,report_figures_bad,FAIL bf_slice ir_drop_pct)
 
-own-checks: fourstate fourstate-bad cdc-resets cdc-resets-bad scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report \
+own-checks: fourstate fourstate-bad cdc-resets cdc-resets-bad status-strobes status-strobes-bad antenna-strict antenna-strict-bad scan-shift scan-shift-bad flat-timing flat-timing-bad clock-report \
   clock-report-bad tm2-spacing tm2-spacing-bad power-sources-bad report-figures report-figures-bad
 
 # pictures of the routed levels for runs/ (generated; PICTURE_RUN is the run's name in runs/index.rst)
