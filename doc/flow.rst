@@ -76,7 +76,8 @@ later one.
    * - slice ``place``
      - ``scan_stitch.tcl``, ``place_repair.tcl``, ``via_rc.tcl``
    * - slice ``route``
-     - ``pre_cts.tcl``, ``clock_taps.tcl``, ``post_cts.tcl``, ``pre_grt.tcl``, ``via_rc.tcl``, ``antenna_margin.tcl``
+     - ``pre_cts.tcl``, ``clock_taps.tcl``, ``post_cts.tcl``, ``pre_grt.tcl``, ``post_grt.tcl``, ``via_rc.tcl``,
+       ``block_antennas.tcl``, ``antenna_margin.tcl``
    * - slice ``eco``
      - ``eco.tcl``, ``clock_taps.tcl``, ``via_rc.tcl``, ``antenna_margin.tcl``
    * - ``bf_slice-views``
@@ -410,13 +411,25 @@ The slice abstract gives each signal pin the gate area of the cells that its net
 ``lef_antennas.tcl``, which the top's hand-off abstract uses too. The wires inside the slice are not given as partial
 metal areas. ``test_mode`` reaches no cell inside the slice and has no antenna data.
 
-At the top, once global routing and its timing repair are done (``flow/common/post_grt.tcl``), each slice input gets an
-``sg13g2_antennanp`` just outside the slice edge at its pin and each gate that a slice output drives gets one beside it
-(``block_antennas.tcl``). Detailed placement legalizes them and an incremental global route joins them. They are placed
-after the repair because a diode beside a load keeps the whole wire from the slice pin on the driver's net, so a hold
-buffer in front of that load only adds to the driver's slew, and the repair takes such a buffer back. With the diodes
-in place before the repair, run T2's global route spent 25 of its 30 minutes with
-``u_collect.g_slice[2].u_rx.beat_valid`` at +0.061 ns against the 0.12 ns margin.
+At both levels, once global routing and its timing repair are done (``flow/common/post_grt.tcl``), every input of the
+blocks named in ``ANTENNA_BLOCK_MASTERS`` gets an ``sg13g2_antennanp`` just outside the block's edge at its pin, and each
+gate that an output of such a block drives gets one beside it (``block_antennas.tcl``): the slices and the top's two
+SRAMs at the top, the slice's three SRAMs in the slice. Detailed placement legalizes them and an incremental global
+route joins them. A slice's abstract gives its pins' gate and diffusion areas but not the wires behind them, and the
+router's antenna check does not count an SRAM's own pin wire (up to 41% of the kit's ratio), so without the diodes a net across such an edge can break the rule in the GDS while
+``check_antennas`` passes. The diodes are placed after the
+repair because a diode beside a load keeps the whole wire from the block pin on the driver's net, so a hold buffer in
+front of that load only adds to the driver's slew, and the repair takes such a buffer back. With the diodes in place
+before the repair, run T2's global route spent 25 of its 30 minutes with ``u_collect.g_slice[2].u_rx.beat_valid`` at
++0.061 ns against the 0.12 ns margin.
+
+``make antenna-strict`` (``scripts/antenna_strict.py``, one of the own checks) judges each level's final GDS with the
+metal and gates inside the SRAMs and slices, which sign-off's antenna check does not see. It runs the kit's antenna deck
+changed at run time (in the build folder) so that a driver or a diode protects a gate only from the layer whose metal
+joins it; every cumulative ratio is then judged against the technology LEF's 200, and any marker fails. The kit's deck
+as it stands passes most such nets, since it counts a driver that only a higher metal joins. ``make antenna-strict-bad``
+runs it on one gate at the end of a 0.2 x 400 um Metal2 wire (``tests/cases/antenna_strict``), where it must fail at a
+ratio of 331 on Metal2, and on the same wire with a diode, where it must pass.
 
 Timing ECO
 ----------
