@@ -83,8 +83,69 @@ set margin_hold [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 estimate_parasitics -placement
 read_signoff_spef
 repair_design -slew_margin 10 -cap_margin 10
-# skew: the earliest registers get a buffer ahead of their clock pin (clock_taps.tcl)
-trim_clock_skew $::env(ECO_SKEW_TARGET)
+
+# trim_clock_skew gives the early registers of one clock net one buffer, placed at the first of them,
+# however far apart they stand: on run C11's first slice ECO an sg13g2_buf_2 drove four registers
+# over 336 um of wire and gave their clock pins 164.5 ps of slew at the typical corner, against the
+# specification's 150 ps. Every load of a skew buffer that stands more than ::eco_skew_reach um from
+# it, or beyond the eighth (the kit's fanout limit), is moved to a skew buffer of its own placed beside
+# it on the same clock net, so that it keeps one buffer's delay (a probe on that ECO's result moved ten
+# registers at 150 um, and 109 at 40 um). Returns the number of such buffers.
+set ::eco_skew_reach 150
+set ::eco_skew_split_count 0
+proc ::split_skew_buffers {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set reach [ord::microns_to_dbu $::eco_skew_reach]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match skew_buf* [$inst getName]]} {
+      continue
+    }
+    set clock_net [[$inst findITerm A] getNet]
+    set skew_net [[$inst findITerm X] getNet]
+    set box [$inst getBBox]
+    set kept 0
+    foreach iterm [$skew_net getITerms] {
+      # the buffer's own pin, and skew buffers in a chain, which keep their place
+      if {[$iterm getInst] eq $inst || [string match skew_* [[$iterm getInst] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if {abs($x - [$box xMin]) + abs($y - [$box yMin]) <= $reach && $kept < 8} {
+        incr kept
+        continue
+      }
+      incr ::eco_skew_split_count
+      set buffer [odb::dbInst_create $block $master skew_split_buf$::eco_skew_split_count]
+      set net [odb::dbNet_create $block skew_split_net$::eco_skew_split_count]
+      $net setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $net
+      [$buffer findITerm A] connect $clock_net
+      [$buffer findITerm X] connect $net
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      incr added
+      puts "split_skew_buffers: [[$iterm getInst] getName] moved from [$inst getName] to [$buffer getName]"
+    }
+  }
+  return $added
+}
+
+# skew: the earliest registers get a buffer ahead of their clock pin (clock_taps.tcl), split where
+# they stand apart, and trimmed again on the split buffers' own delays
+for {set round 1} {$round <= 3} {incr round} {
+  trim_clock_skew $::env(ECO_SKEW_TARGET)
+  set split [::split_skew_buffers]
+  puts "eco: skew round $round, $split skew buffers split off"
+  if {!$split} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  read_signoff_spef
+}
 # a level's own clock work on sign-off's extraction, where its configuration names a script
 if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
   source $::env(ECO_CLOCK_TCL)
