@@ -445,7 +445,11 @@ cells were added, resized or moved, closes the incremental route, routes those n
 net stands above 90% of an antenna ratio (section "Antennas") and routes again, up to three rounds, leaving any fault
 that remains to sign-off's antenna check, fills and writes ``6_1_fill.odb`` of the variant ``eco``, whose final report
 and GDS follow as usual. In the slice, before the skew and timing repair, every register whose clock arrives more than
-``ECO_SKEW_TARGET`` (0.44 ns) ahead of the latest gets a buffer on its clock pin. The top sets the target beyond any
+``ECO_SKEW_TARGET`` (0.44 ns) ahead of the latest gets a buffer on its clock pin, one buffer for the early registers of
+a clock net, placed at the first of them. A load of such a buffer more than 150 um from it, or beyond its eighth, then
+gets a buffer of its own beside it on the same clock net, so that it keeps one buffer's delay, and the trim runs again
+on the new buffers' delays (up to three rounds): in the first slice ECO of run C11 one ``sg13g2_buf_2`` drove four
+registers over 336 um and gave their clock pins 164.5 ps at the typical corner, where sign-off allows 150. The top sets the target beyond any
 arrival, so that nothing is trimmed there: its registers are balanced against the slices, and a trim towards the latest
 top register broke that balance in the first ECO of run T1 (2,088 buffers, hold -0.33 ns on slice-to-beam paths, 346
 clock pins over the slew limit).
