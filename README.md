@@ -106,7 +106,11 @@ make ci NUM_CORES=8
 ```
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset
-simulation, the check of resets of one clock domain in every phase of a crossing's transfer (`make cdc-resets`), the slice flow through placement with the CI and floorplan checks (each also shown failing on a bad input),
+simulation, the check of resets of one clock domain in every phase of a crossing's transfer (`make cdc-resets`), the
+check of `STATUS` byte strobes at the top's ports (`make status-strobes`, with both exchanges of the two bytes'
+strobes in `apb_regs` as bad inputs), the strict antenna check on its bad and good one-gate layouts (`make
+antenna-strict-bad`), the slice flow through placement with the CI and floorplan checks (each also shown failing on a
+bad input),
 and `signoff run --early` on the placed slice and the synthesized top. `make signoff` builds both levels to their final
 GDS, runs `signoff run` on each level and then the project's own checks (`scripts/scripts.mk`, target `own-checks`),
 each also run on a bad input from `tests/cases/` where it must fail; `make handoff` writes the views for chip
