@@ -195,6 +195,17 @@ $(eval $(call route_steps,figeac_bf,$(TOP_ORFS)))
 
 figeac_bf-route: $(FLOW_STAMPS)/figeac_bf-route
 $(eval $(call eco_stage,figeac_bf,$(TOP_ORFS),$(FLOW_ROOT)/flow/figeac_bf/clock_eco.tcl $(FLOW_ROOT)/flow/common/clock_balance.tcl))
+# the top's ECO ends with a step of its own for antenna faults that the ECO's repair leaves
+# (eco_antenna.tcl), on the ECO variant's routed database, ahead of its final report and GDS
+$(FLOW_STAMPS)/figeac_bf-eco-antenna.hash: $(FLOW_STAMPS)/figeac_bf-eco.hash flow-force
+	$(call hash_inputs,$< $(FLOW_ROOT)/flow/common/eco_antenna.tcl)
+
+$(FLOW_STAMPS)/figeac_bf-eco-antenna: $(FLOW_STAMPS)/figeac_bf-eco-antenna.hash $(FLOW_STAMPS)/figeac_bf-eco-edit
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_antenna.tcl RUN_LOG_NAME_STEM=6_0_eco_antenna
+	touch $@
+
+$(FLOW_STAMPS)/figeac_bf-eco: $(FLOW_STAMPS)/figeac_bf-eco-antenna
+
 figeac_bf-synth: $(FLOW_STAMPS)/figeac_bf-synth
 figeac_bf-floorplan: $(FLOW_STAMPS)/figeac_bf-floorplan
 figeac_bf-place: $(FLOW_STAMPS)/figeac_bf-place
