@@ -283,3 +283,18 @@ views of the placed slice, so they are estimates, and they time the top's own re
      - 0 (router and sign-off)
      - slice 1,963,140 (cells and SRAMs)
      - ``c10_release_1_2.rst``
+   * - C11
+     - both
+     - 6fcfb3f and 185726e (slice), 185726e and 4305e9c (top)
+     - ``make signoff`` from a fresh clone with an empty build folder, in three calls: slice SIGNOFF PASS (28 passed)
+       after its ECO split the skew buffers whose loads stood apart (the first ECO failed clock-pin slew at 164.54 ps);
+       top SIGNOFF PASS (29 passed) after the ECO's antenna step (the first top ECO failed antenna); strict antenna
+       check 0 markers at both levels; own checks pass except the flat clock report (flat skew ``clk`` 0.724 ns and
+       ``pclk`` 0.704 ns against 0.7 ns); block 73.402 mW
+     - slice +0.189, top +0.921 (sign-off); flat +0.189
+     - 0.00
+     - slice +0.040, top +0.056 (sign-off, fast); flat +0.002
+     - 0 (global route of both levels)
+     - 0 (router and sign-off)
+     - slice 51.15% utilization; top 447,065 um2 of cells
+     - ``c11_antennas.rst``
