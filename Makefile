@@ -45,5 +45,5 @@ figeac_bf-early-synth: figeac_bf-synth
 ci:
 	$(MAKE) ci-checks SLICE_VIEW_SOURCE=placed
 
-ci-checks: model-test model-test-bad lock-bench fourstate-rtl fourstate-bad cdc-resets cdc-resets-bad status-strobes status-strobes-bad antenna-strict-bad ci-flow ci-flow-bad check-floorplan-bad power-tally-bad \
+ci-checks: model-test model-test-bad lock-bench fourstate-rtl fourstate-bad cdc-resets cdc-resets-bad status-strobes status-strobes-bad antenna-strict-bad spef-merge-test spef-merge-bad ci-flow ci-flow-bad check-floorplan-bad power-tally-bad \
     bf_slice-early figeac_bf-early-synth

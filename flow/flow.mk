@@ -194,7 +194,8 @@ $(FLOW_STAMPS)/figeac_bf-route.hash: $(FLOW_STAMPS)/figeac_bf-place.hash flow-fo
 $(eval $(call route_steps,figeac_bf,$(TOP_ORFS)))
 
 figeac_bf-route: $(FLOW_STAMPS)/figeac_bf-route
-$(eval $(call eco_stage,figeac_bf,$(TOP_ORFS),$(FLOW_ROOT)/flow/figeac_bf/clock_eco.tcl $(FLOW_ROOT)/flow/common/clock_balance.tcl))
+$(eval $(call eco_stage,figeac_bf,$(TOP_ORFS),$(FLOW_ROOT)/flow/figeac_bf/clock_eco.tcl $(FLOW_ROOT)/flow/common/clock_balance.tcl \
+  $(FLOW_ROOT)/flow/common/eco_parasitics.tcl $(FLOW_ROOT)/flow/common/spef_merge.py))
 # the top's ECO ends with a step of its own for antenna faults that the ECO's repair leaves
 # (eco_antenna.tcl), on the ECO variant's routed database, ahead of its final report and GDS
 $(FLOW_STAMPS)/figeac_bf-eco-antenna.hash: $(FLOW_STAMPS)/figeac_bf-eco.hash flow-force

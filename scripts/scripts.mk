@@ -27,7 +27,8 @@ TOP_REPORT ?= build/signoff/figeac_bf/report.json
 
 .PHONY: report-figures report-figures-bad fourstate fourstate-rtl fourstate-netlist fourstate-bad scan-shift scan-shift-bad \
   flat-timing flat-timing-bad clock-report clock-report-bad tm2-spacing tm2-spacing-bad power-sources \
-  power-sources-bad power-tally power-tally-bad cdc-resets cdc-resets-bad status-strobes status-strobes-bad own-checks
+  power-sources-bad power-tally power-tally-bad cdc-resets cdc-resets-bad status-strobes status-strobes-bad own-checks \
+  spef-merge-test spef-merge-bad
 
 # four-state reset check
 fourstate: fourstate-rtl fourstate-netlist
@@ -56,6 +57,14 @@ cdc-resets-bad:
 STROBE_WORK := $(SCRIPTS_BUILD)/status_strobes
 status-strobes:
 	scripts/status_strobes
+
+# the ECO's parasitics merge (flow/common/spef_merge.py) on its cases, and on an estimate cut off
+# inside a net, which it must refuse
+spef-merge-test:
+	scripts/spef_merge_test
+
+spef-merge-bad:
+	$(call expect_failure,python3 flow/common/spef_merge.py tests/cases/spef_merge/extracted.spef tests/cases/spef_merge/truncated.spef $(SCRIPTS_BUILD)/spef_merge_truncated.spef,spef_merge_bad,net without \*END)
 
 status-strobes-bad:
 	@mkdir -p $(STROBE_WORK)

@@ -10,9 +10,13 @@
 # 3. each group of retiming registers to the mean of the top's registers, by a delay cell at the
 #    head of its chain, or by taking one of its chain's delay cells out if the group is late;
 # then clock nets with a clock pin over the slew bound get copies of their driver (at the end).
-# New nets are estimated from placement with the top's clock wire estimate (set_top_clock_wire_rc),
-# every other net keeps sign-off's extraction.
+# Step 1 is taken for both clocks of the top, clk and pclk (APB); steps 2 and 3 concern clk alone.
+# Nets that the ECO added or whose pins it changed are estimated from placement with the top's clock
+# wire estimate (set_top_clock_wire_rc), every other net keeps sign-off's extraction
+# (eco_parasitics.tcl, which replaces eco.tcl's reading of the extraction from here on, for the
+# timing repair after this script too).
 source [file join $::env(FIGEAC_ROOT) flow common clock_balance.tcl]
+source [file join $::env(FIGEAC_ROOT) flow common eco_parasitics.tcl]
 set_top_clock_wire_rc
 
 set ::eco_clock_tolerance 0.05
@@ -65,8 +69,16 @@ foreach inst [$block getInsts] {
 }
 puts "clock_eco: [llength $::group_clock_pins] retiming registers"
 
-# 1. gated branches
-balance_gated_branches $::eco_clock_port $::eco_clock_tolerance eco_clock_refresh
+# the nets that eco.tcl's design repair added, estimated before any measurement
+estimate_parasitics -placement
+read_signoff_spef
+
+# 1. gated branches, of both clocks: on run C11's routed top the pclk registers behind the gate of
+# u_apb_regs.frames arrived at 2.46 ns and those without a gate at 2.86 to 3.17 ns (spread 0.710 ns,
+# against the flat skew limit of 0.7 ns)
+foreach clock [list $::eco_clock_port pclk] {
+  balance_gated_branches $clock $::eco_clock_tolerance eco_clock_refresh
+}
 
 # 2. slice pins and the top's registers
 set handle [open $::env(BLOCK_INSERTION_FILE)]
