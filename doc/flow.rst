@@ -94,7 +94,7 @@ later one.
        ``via_rc.tcl``, ``block_antennas.tcl``, ``antenna_margin.tcl``
    * - top ``eco``
      - ``eco.tcl``, ``clock_taps.tcl``, ``via_rc.tcl``, ``antenna_margin.tcl``, ``flow/figeac_bf/clock_eco.tcl``,
-       ``clock_balance.tcl``
+       ``clock_balance.tcl``, ``eco_parasitics.tcl``, ``spef_merge.py``
 
 Files in ``flow/common`` unless a folder is given. ORFS itself, the PDK and the ``signoff`` command are not hashed, so a
 change to any of them calls for an empty ``build`` folder.
@@ -457,10 +457,17 @@ clock pins over the slew limit).
 Instead the top's configuration names ``flow/figeac_bf/clock_eco.tcl`` (``ECO_CLOCK_TCL``), which ``eco.tcl`` sources
 after its design repair. It measures the tree's balancing steps again on sign-off's extraction and mends them with
 delay cells at the heads of whole branches, never at single registers: the gated branches to the registers without a
-gate, the four slice pins to the latest of them and the top's registers against the slice pins plus the slice's mean
+gate (for ``clk`` and ``pclk``), the four slice pins to the latest of them and the top's registers against the slice pins plus the slice's mean
 insertion (a delay cell at the head of the tree's trunk, or at the slice chains' heads), and each group of retiming
-registers to the top's mean, where a late group loses the delay cell of its chain nearest its excess. New nets take the
-top's clock wire estimate, every other net keeps the extraction, and each round is measured before the next. Last, a
+registers to the top's mean, where a late group loses the delay cell of its chain nearest its excess. Each round is
+measured before the next, on one SPEF a corner that ``flow/common/spef_merge.py`` writes (``eco_parasitics.tcl``): the
+extraction for every net whose pins the ECO left as they were, and the placement estimate, with the top's clock wire
+estimate, for every net that it added or whose pins it changed; the estimate's capacitances take the extraction's
+corner scale. OpenSTA's ``read_spef`` drops every parasitic read or estimated before it, so that with the extraction
+read alone, as up to run C11, the ECO's new nets were timed without wire: C11's clock step balanced the slice pins to
+1.962 to 2.015 ns and sign-off read 1.981 to 2.275 ns, flat skew 0.724 ns against 0.7. Read with the merged SPEF,
+C11's final top gives 1.974 to 2.222 ns. The merged reading holds from the clock step on, through the timing repair
+after it; the slice's ECO reads the extraction alone. Last, a
 clock net with a register, gate or macro clock pin over 160 ps at the slow corner (sign-off allows 150 ps at the
 typical corner, about 186 ps at the slow one) has its loads grouped by place, each group within 150 um of its first
 load: the group nearest the driver stays, and each other group gets a copy of the driver at its centre; where even the

@@ -112,7 +112,8 @@ It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutant
 simulation, the check of resets of one clock domain in every phase of a crossing's transfer (`make cdc-resets`), the
 check of `STATUS` byte strobes at the top's ports (`make status-strobes`, with both exchanges of the two bytes'
 strobes in `apb_regs` as bad inputs), the strict antenna check on its bad and good one-gate layouts (`make
-antenna-strict-bad`), the slice flow through placement with the CI and floorplan checks (each also shown failing on a
+antenna-strict-bad`), the test of the top ECO's parasitics merge (`make spef-merge-test`, and `make spef-merge-bad`
+on an estimate cut off inside a net), the slice flow through placement with the CI and floorplan checks (each also shown failing on a
 bad input),
 and `signoff run --early` on the placed slice and the synthesized top. `make signoff` builds both levels to their final
 GDS, runs `signoff run` on each level and then the project's own checks (`scripts/scripts.mk`, target `own-checks`),
