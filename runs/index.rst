@@ -298,3 +298,16 @@ views of the placed slice, so they are estimates, and they time the top's own re
      - 0 (router and sign-off)
      - slice 51.15% utilization; top 447,065 um2 of cells
      - ``c11_antennas.rst``
+   * - C12
+     - ``figeac_bf``
+     - 29b6965
+     - C11's clone and build folder, the top's ECO stage again (merged parasitics, ``pclk``'s gated branches balanced),
+       its sign-off and the own checks on the top: SIGNOFF PASS (29 passed); flat skew ``clk`` 0.565 ns, ``pclk``
+       0.362 ns; strict antenna check and own checks pass; block 73.429 mW
+     - top +0.916 (sign-off); flat +0.189 (inside the slices)
+     - 0.00
+     - top +0.061 (sign-off, fast); flat +0.021
+     - (C11's)
+     - 0 (router and sign-off)
+     - top 447,210 um2 of cells, 23,738 placed cells
+     - ``c12_eco_parasitics.rst``

@@ -14,16 +14,16 @@ bf_slice,timed_endpoints,27940
 bf_slice,wire_length_um,2.37334e+06
 figeac_bf,bench_bin_cycles,2890
 figeac_bf,bench_cycles,188592
-figeac_bf,cell_area_um2,447065
+figeac_bf,cell_area_um2,447210
 figeac_bf,core_area_um2,2.43418e+07
 figeac_bf,die_area_um2,2.4738e+07
-figeac_bf,excepted_endpoints,1122
+figeac_bf,excepted_endpoints,1124
 figeac_bf,exceptions,7
-figeac_bf,hold_slack_ns,0.056288
+figeac_bf,hold_slack_ns,0.061303
 figeac_bf,max_delays_ns,11.428
 figeac_bf,period_ns,11.428
-figeac_bf,power_mw,73.4022
-figeac_bf,setup_slack_ns,0.920515
+figeac_bf,power_mw,73.4294
+figeac_bf,setup_slack_ns,0.916245
 figeac_bf,synth_cells,15849
-figeac_bf,timed_endpoints,13582
-figeac_bf,wire_length_um,2.46315e+06
+figeac_bf,timed_endpoints,13583
+figeac_bf,wire_length_um,2.46363e+06
