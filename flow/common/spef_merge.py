@@ -33,8 +33,8 @@ def read_unit(line, what):
 
 
 def parse(path):
-    """Returns (header lines, name map, nets) where nets maps a plain net name to
-    (list of block lines, frozenset of plain connection names)."""
+    """Returns (header lines, units, nets): units holds the file's *R_UNIT and *C_UNIT in ohms and farads
+    ("R", "C"), and nets maps a plain net name to (list of block lines, frozenset of plain connection names)."""
     header = []
     names = {}
     nets = {}
